@@ -1,0 +1,157 @@
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it. Each finding below came with a failing case, and
+the plan was changed for every one of them. Rows R11 to R15 come from a
+second reading of the changed plan. A test or run marked open is not yet in
+the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` falls mid-cycle. The registered ``s_axis_tile_tready`` stays
+       high to the next edge, where a beat is taken by an ingest that resets
+       on the same edge and is lost. The AXI4-Lite readys likewise take a
+       write into logic in reset, or never answer it
+     - high
+     - Ports close at the first edge that samples the reset, and the logic
+       behind them resets one edge later. During a core reset the AXI4-Lite
+       slave takes nothing new and completes what it had accepted
+     - ``test=core_reset``, ``test=axil_reset``, ``test=resets_together``
+   * - R2
+     - With framing by beat count, one ``tlast`` on beat 7, or a core reset
+       after beat 3, mixes the rows of two tiles in every later tile
+     - high
+     - Frame by ``tlast``. Commit a tile only with ``tlast`` on beat 8, and
+       drop and count short and long tiles
+     - ``test=framing``, ``test=core_reset``
+   * - R3
+     - Synchronous resets behind activity-driven clock gates never reach the
+       gated registers. ``m_axis_data_tvalid`` is unknown after power-up and
+       an idle counter keeps its count through ``rst_n``
+     - high
+     - Every gate enable is forced open while its domain's logic reset is
+       active. The minimum reset length counts the three edges that a gated
+       register needs
+     - The four-state reset check. ``test=core_reset`` reads the counters
+       after a core reset at idle
+   * - R4
+     - The plan called the two outputs independent. Holding
+       ``m_axis_meta_tready`` low fills the metadata FIFO and then stops
+       ``m_axis_data``, so a consumer that drains a frame's data before its
+       metadata deadlocks
+     - medium
+     - The interface states the bounds between the two streams and requires
+       the consumer to drain both
+     - ``test=backpressure``
+   * - R5
+     - Leaf records had 16 tags of 16 records, twice the rows of the macro,
+       so tag 9 overwrote tag 1. A tile has more groups than a region at 8
+       lanes, and a record outgrows a word at 32 lanes. Tags taken from
+       staging slots could be reused while a tile was still being packed
+     - high
+     - One 2-bit tag, given out in order at the loader, names the tile's
+       region of 32 records in both record memories. The record layout
+       follows ``LANES``
+     - ``test=backpressure`` (all tags live behind a stalled packer),
+       ``test=random``. Runs at 8 and 32 lanes: open
+   * - R6
+     - A tile whose quadrants all split into constant 2x2 nodes has 16
+       leaves, so a packer of one node a cycle needs 16 cycles or more, and
+       a quadrant of four literal 2x2 nodes does not fit a 256-bit step
+     - high
+     - One packer step a cycle, never longer than an 8x8 plane leaf: the
+       tile leaf, a quadrant leaf, or a quadrant's split bit with two of its
+       2x2 nodes. The tile's split bit rides with the first step
+     - ``test=workload`` (``worst_tile_cycles`` over fully split tiles,
+       compressed and raw)
+   * - R7
+     - With the checks registered and the decision steering the issue in the
+       same cycle, the single-cycle decision loop was still there, and the
+       schedule gave decisions a cycle early
+     - medium
+     - A registered node decision, so a node issued in cycle t steers cycle
+       t + 4. The worst case stays at 12 cycles
+     - Placed timing at SS, with the checks-to-decision and
+       decision-to-issue paths and their slack in the run record
+   * - R8
+     - A 2x2 plane such as 100, 110, 120, 131 had no source for its
+       gradients, and a 2x2 group needs four coefficient sets where the plan
+       had one
+     - medium
+     - 2x2 gradients are pixel differences times 256 with their own range
+       check, formed per lane group at issue and by the packer from its
+       bank. Each lane group has its own coefficient register
+     - ``test=directed``, the model's tests
+   * - R9
+     - With idle at the allowed 15% and a tile interval of 10 cycles,
+       quarter load comes to 41.6% of full
+     - medium
+     - A slot is the eight cycles of one tile's ingest, the three power runs
+       share one scene, and idle is held to the budget that the scene's
+       interval leaves
+     - ``test=idle``, ``test=quarter``, ``test=workload``. Power-ratio
+       script: open
+   * - R10
+     - The plan's flop and logic counts together exceeded its placed cell
+       count, its die came to 52% utilization on its own figures, and it
+       routed the outputs east on M7, which is vertical
+     - medium
+     - The estimate was redone with the flops inside the synthesized count
+       and the area derived from it, and the outputs cross the east macros
+       on M6. The outline is resized from the first synthesis at RTL freeze
+     - The first synthesis cell count in the run table
+   * - R11
+     - After every core reset the ingest dropped beats up to the next
+       ``tlast``, so the first clean tile after power-up produced nothing
+     - high
+     - The rule was removed. The ingest starts at beat 1, and the rest of a
+       tile cut by the reset ends early at its ``tlast`` and is dropped by
+       the normal framing rule
+     - ``test=core_reset``, ``test=framing``
+   * - R12
+     - An asynchronously asserted reset reached thousands of D inputs and
+       gate latches at an arbitrary time, so registers saw it on different
+       edges, and ``tready`` could take a beat while the logic reset
+     - high
+     - Assertion and release both pass a two-stage synchronizer of plain
+       flops. Port closing, the logic reset and every gate enable come from
+       its last stage and one register after it, and the minimum length
+       covers the added latency
+     - ``test=core_reset``, ``test=axil_reset``, ``test=resets_together``,
+       the four-state reset check
+   * - R13
+     - After ``rst_n`` alone, a memory writer that is not reset joins its
+       partial tile and unpaired metadata to the first tiles after the
+       reset
+     - medium
+     - The integration notes require the writer to be reset or flushed with
+       ``rst_n``. Both streams restart at a tile boundary with sequence 0
+     - ``test=core_reset``
+   * - R14
+     - No check covered the skew between the two clock pins. The divider is
+       outside the block, and 30 ps of skew at FF removes the hold margin of
+       paths from ``clk`` to ``s_axil_aclk`` closed with 8 ps of uncertainty
+     - medium
+     - The integration notes bound the pin skew, and the constraints add the
+       same amount to the setup and hold uncertainty between the clocks
+     - Placed timing at SS. Sign-off at FF: open
+   * - R15
+     - Coefficient latency was not counted. GY of the tile needs the last
+       row of a raster-order load, so issue started about 4 cycles after the
+       load and a bank was held 37 cycles against the 36 that three banks
+       give
+     - high
+     - The loader reads rows in the order 0, 7, 3, 4, 1, 2, 5, 6, so every
+       corner pixel arrives in the first four reads and the tile is offered
+       before the load ends
+     - ``test=workload``. A sustained run of compressed fully split tiles
+       only: open
