@@ -535,12 +535,10 @@ Split with a split quadrant, compressed    30     46.9%   11 or 12
 Raw by length                              10     15.6%   11 or 12
 =========================================  =====  ======  ======
 
-The model takes 12 cycles for every tile with a split quadrant, which gives
-T = (24 x 8 + 40 x 12) / 64 = 10.5 cycles and an idle budget of 10.7%. By the
-schedule, 16 of those 40 tiles have a leaf Q3 and take 11 cycles, which gives
-T = 656 / 64 = 10.25 and a budget of 11.7%. Both are model estimates. We hold
-the design to the lower budget, 10.7%, until the sustained run prints the T
-that counts.
+By the schedule, 16 of the 40 split tiles have a leaf Q3 and take 11 cycles,
+which gives a model estimate of T = 656 / 64 = 10.25 cycles and an idle budget
+of (0.40 - 10.25/32) / (1 - 10.25/32) = 11.7%. The sustained run prints the T
+that counts, and the idle budget follows from it.
 
 The Vt mix is RVT first (flops and clock buffers), then LVT, and SLVT only
 where timing needs it, at most 35% of cells.
