@@ -1,0 +1,24 @@
+// Behavioural model of the single-port 256x32 SRAM macro.
+module fakeram7_256x32 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [31:0] wd_in,
+  output reg  [31:0] rd_out
+);
+
+  reg [31:0] memory [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out <= {32{1'bx}};
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
