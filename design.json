@@ -50,7 +50,7 @@
   "model": "model/zcmp_model.py",
   "macros": ["fakeregfile_128x64", "fakeram7_64x256", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/zcmp_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/zcmp_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

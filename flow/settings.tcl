@@ -1,0 +1,83 @@
+# KIT
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $kit_dir/lib/NLDM
+set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32}
+set vt_flavours {RVT LVT SLVT}
+set corner_tags {slow SS fast FF}
+
+# CONSTRAINTS
+set func_sdc constraints/zcmp_func.sdc
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set core_rows 426                     ;# 115.02 um
+set core_sites 3204                   ;# 173.016 um
+set core_margin 2.16                  ;# core to die on every side
+set keepout_share 0.2                 ;# side of the north-east keep-out over the die height
+set macro_halo 2.0
+set min_channel 14.0                  ;# narrower gaps between macros or to the core edge are blocked
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macros by master and instance path, with their orientation and the edge that their pins face.
+set macro_plan {
+  staging       fakeregfile_128x64 {u_front*staging*}      3 MY east
+  node_stack    fakeregfile_128x64 {u_front*node*}         1 MY east
+  leaf_records  fakeregfile_128x64 {u_evaluator*leaf*}     1 R0 west
+  output_buffer fakeram7_64x256    {u_back*output*}        1 R0 west
+  metadata      fakeram7_256x32    {u_back*meta*}          1 R0 west
+}
+set lane_band {50.0 97.0}             ;# x from the core's west edge
+
+# PINS
+set pin_layer_horizontal M6
+set pin_layer_vertical M5
+set pin_sides {
+  west  {s_axis_tile_*}
+  east  {m_axis_data_* m_axis_meta_*}
+  south {s_axil_*}
+  north {clk rst_n scan_* test_mode}
+}
+
+# ROUTING LAYERS
+set signal_layers {M1 M7}
+set supply_layers {M8 M9}
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}   ;# width, spacing, pitch, offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 4.0}   ;# joins the horizontal M6 and M8 straps
+set m8_strap {1.6 1.6 10.8 2.0}
+set m9_strap {1.6 1.6 10.8 2.0}
+set cut_pitch_m6_m7 {0.08 0.08}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# SCAN
+set scan_chains 8
+set scan_clocks {clk s_axil_aclk}
+set scan_unscanned {u_core_reset.* u_axil_reset.*}
+set scan_enable_port scan_en
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+
+# REPAIR
+set setup_margin 0
+set hold_margin 10
+set repair_max_utilization 75
+
+# TARGETS
+set target_utilization 54.0
+set utilization_tolerance 4.0
+
+# CELLS
+# Kept in step with synthesis: only flops with a scan twin, no latches, and no clock
+# gates beyond the instantiated ones.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* ICGx1p* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQN*}
+set threads 8

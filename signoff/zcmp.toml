@@ -1,0 +1,71 @@
+include = "signoff/zcmp.limits.toml"
+design = "design.json"
+
+# s_axil_aclk is the parent's in-phase divide-by-two of clk.
+related_clocks = [["clk", "s_axil_aclk"]]
+
+[files]
+synth = "build/synth/synth.v"
+def = "build/pnr/6_detail_place.def"
+gds = "build/zcmp.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/zcmp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zcmp_shift.sdc"]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The specification budgets the scan ports in shift mode only. In functional mode scan_en holds
+# every scan flop on its data input, and scan_in gets half the core period so that it is timed.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the reset synchronizers for its scan twin and stitches eight chains after the first placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through the two-stage zcmp_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "test_mode hands both resets to the tester past the synchronizers, and the tester drives them as inputs timed to 4.0 ns"
+
+# POWER
+# Feed points lie on the M9 straps under the parent's 16 um bumps, one rail's bumps every 50 um
+# and the other rail's bumps 25 um across from them.
+[power]
+mode = "func"
+sources.VDD = [["M9", 18.160, 25.0], ["M9", 28.960, 25.0], ["M9", 72.160, 25.0], ["M9", 82.960, 25.0],
+               ["M9", 126.160, 25.0], ["M9", 169.360, 25.0], ["M9", 18.160, 75.0], ["M9", 28.960, 75.0],
+               ["M9", 72.160, 75.0], ["M9", 82.960, 75.0], ["M9", 126.160, 75.0], ["M9", 169.360, 75.0]]
+sources.VSS = [["M9", 47.360, 25.0], ["M9", 101.360, 25.0], ["M9", 144.560, 25.0], ["M9", 155.360, 25.0],
+               ["M9", 47.360, 75.0], ["M9", 101.360, 75.0], ["M9", 144.560, 75.0], ["M9", 155.360, 75.0]]
