@@ -59,8 +59,9 @@ $(eval $(call stage_rule,detail_place,$(PNR_DIR)/5_scan_stitch.odb))
 ci-flow: scan_stitch equiv
 
 # CHECKS
-check-floorplan: $(PNR_DIR)/6_detail_place.odb scripts/check_floorplan.tcl
-	ZCMP_DEF=$(PNR_DIR)/6_detail_place.def $(call checker_command,scripts/check_floorplan.tcl) \
+FLOORPLAN_DEF ?= $(PNR_DIR)/6_detail_place.def
+check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl
+	ZCMP_DEF=$(FLOORPLAN_DEF) $(call checker_command,scripts/check_floorplan.tcl) \
 	  2>&1 | tee $(PNR_DIR)/check_floorplan.log
 
 picture: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl

@@ -31,26 +31,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "s_axil_aclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "s_axil_aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "s_axil_aresetn", "active": "low"}
+    {
+      "port": "s_axil_aresetn",
+      "active": "low"
+    }
   ],
   "bench": {
     "top": "zcmp_tb",
-    "files": ["tb/zcmp_tb.sv"],
+    "files": [
+      "tb/zcmp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 30,
-    "plusargs": ["+test=directed"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=directed",
+      "+test=random",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=axil_reset",
+      "+test=resets_together",
+      "+test=registers",
+      "+test=idle",
+      "+test=quarter",
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/zcmp_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/zcmp_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/zcmp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
