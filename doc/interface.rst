@@ -282,9 +282,10 @@ Where requests meet
        cycle
      - The counter reads 0, and the increment is lost
    * - When a clear applies
-     - On two consecutive ``clk`` edges, the last of them no later than the
-       third ``clk`` edge after the commit edge. Events counted on those two
-       edges are lost. A read whose AR handshake comes after the B handshake
+     - A data word or metadata beat taken at its port up to the first ``clk``
+       edge after the commit edge is cleared with the count, and one taken
+       from the second edge on is counted. A read whose AR handshake comes
+       after the B handshake
        returns the cleared count plus the events counted since. A read whose
        AR handshake is on or before the B handshake edge may return the count
        from before the clear

@@ -1552,8 +1552,8 @@ module zcmp_tb;
     end else begin
       int seen = int'(taken - write_commit_edge);
       if (seen >= -1 && seen <= 5) clear_cases[seen]++;
-      // Clears act on the two clk edges after the commit edge
-      count[counter] = seen <= 2 ? 0 : 1;
+      // A beat taken up to the first clk edge after the commit is cleared with the count
+      count[counter] = seen <= 1 ? 0 : 1;
       expect_register(address, 32'(count[counter]),
                       $sformatf("counter %0d after a clear committed at edge %0d and an increment at edge %0d", counter, write_commit_edge, taken));
     end
