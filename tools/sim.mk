@@ -24,12 +24,12 @@ reset-check-short: | $(SIM_BUILD)
 	grep '^RESET CHECK FAIL' $(SIM_BUILD)/reset_check_short.log
 
 # TESTBENCH IN THE SIMULATOR
-BENCH_RUNS := $(shell sed -n 's/.*"plusargs": *\[\(.*\)\].*/\1/p' design.json | tr -d '",')
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: bench-sim
 bench-sim: | $(SIM_BUILD)
 	for run in $(BENCH_RUNS); do \
-	  poppy sim --threads $(SIM_THREADS) --top zcmp_tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_tb.sv $$run +period_ns=1 > $(SIM_BUILD)/bench_$${run#+test=}.log 2>&1; \
+	  poppy sim --threads $(SIM_THREADS) --top zcmp_tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_tb.sv $${run//,/ } +period_ns=1 > $(SIM_BUILD)/bench_$${run#+test=}.log 2>&1; \
 	  tail -1 $(SIM_BUILD)/bench_$${run#+test=}.log | grep -q '^BENCH PASS' || { echo "$$run failed"; exit 1; }; \
 	  echo "$$run: BENCH PASS"; \
 	done
