@@ -1,0 +1,468 @@
+// Issue stage that schedules each tile's groups and registers the lane operands.
+module zcmp_issue #(
+  parameter int LANES = 16
+) (
+  input  logic                       clk,
+  input  logic                       scan_en,
+  input  logic                       reset_logic,
+  input  logic                       force_raw,
+
+  // TILE FROM FRONT
+  input  logic                       tile_valid,
+  input  logic [1:0]                 tile_bank,
+  input  logic [1:0]                 tile_tag,
+  output logic                       tile_accept,
+  input  logic [3*64*24-1:0]         bank_pixels,
+
+  // NODE STACK
+  output logic                       node_issue_read,
+  output logic [6:0]                 node_issue_address,
+  input  logic [63:0]                node_read_data,
+
+  // STEERING
+  input  logic                       tile_leaf_now,
+  input  logic                       quadrant_split_now,
+  input  logic                       room_next,
+  output logic                       issue_fire,
+  output logic                       tile_start,
+  output logic                       tile_pending,
+
+  // LANE GROUP CLOCKS
+  output logic [LANES/4-1:0]         unit_enable,
+  output logic [LANES/4-1:0]         operand_enable,
+  output logic [LANES/4-1:0]         coefficient_enable,
+  output logic [LANES/4-1:0]         prediction_enable,
+  output logic [LANES/4-1:0]         check_enable,
+  input  logic [LANES/4-1:0]         operand_clock,
+  input  logic [LANES/4-1:0]         coefficient_clock,
+
+  // OPERANDS
+  output logic [LANES-1:0][23:0]     lane_pixel,
+  output logic [LANES/4-1:0][23:0]   group_anchor,
+  output logic [LANES/4-1:0][23:0]   group_gradient_x,
+  output logic [LANES/4-1:0][23:0]   group_gradient_y,
+  output logic [LANES/4-1:0][27:0]   group_origin_sum,
+  output logic [LANES/4-1:0]         group_available,
+
+  // OPERAND DESCRIPTOR
+  output logic                       operand_valid,
+  output logic [3:0]                 operand_slot,
+  output logic [1:0]                 operand_tag,
+  output logic [1:0]                 operand_bank,
+  output logic                       operand_force
+);
+
+  localparam int GROUPS = LANES / 4;
+
+  // SCHEDULE STATE
+  logic       active_q;
+  logic [3:0] slot_q;
+  logic       fire_q;
+  logic       start_q;
+  logic       pending_q;
+  logic       accept_q;
+  logic       record_read_q;
+  logic [2:0] record_index_q;
+  logic       record0_read_q;
+  logic [2:0] record0_wait_q;
+  logic [1:0] pending_bank_q;
+  logic [1:0] pending_tag_q;
+  logic       pending_force_q;
+  logic [1:0] current_bank_q;
+  logic [1:0] current_tag_q;
+  logic       current_force_q;
+
+  logic       tile_done;
+  logic       this_fire;
+  logic       read_record0;
+  logic       next_available;
+  logic       start_d;
+  logic       active_d;
+  logic [3:0] slot_d;
+  logic       fire_d;
+  logic       record_read_d;
+  logic [1:0] current_bank_d;
+  logic [1:0] start_bank_d;
+
+  always_comb begin
+    tile_done = 1'b0;
+    this_fire = 1'b0;
+    case (slot_q)
+      4'd6: begin
+        tile_done = tile_leaf_now;
+        this_fire = ~tile_leaf_now;
+      end
+      4'd7, 4'd8, 4'd9: begin
+        this_fire = quadrant_split_now;
+      end
+      4'd10: begin
+        tile_done = ~quadrant_split_now;
+        this_fire = quadrant_split_now;
+      end
+      4'd11: begin
+        tile_done = 1'b1;
+      end
+      default: begin
+        this_fire = 1'b1;
+      end
+    endcase
+    if (!active_q) begin
+      tile_done = 1'b1;
+      this_fire = 1'b0;
+    end
+  end
+
+  // Quadrant record reads own slots 2 to 5, so a record 0 read waits for a free cycle. One record 0
+  // read in any 7 cycles keeps the issue stage to 5 reads in 7, which the packer's read budget needs.
+  assign read_record0 = tile_valid & ~accept_q & ~pending_q & ~record_read_q & (record0_wait_q == 3'd0) & ~reset_logic;
+  assign next_available = (pending_q & ~start_q) | read_record0;
+  assign start_d = tile_done & next_available & room_next & ~reset_logic;
+  assign active_d = start_d | ~tile_done;
+  assign slot_d = start_d ? 4'd0 : slot_q + 4'd1;
+  assign fire_d = start_d | this_fire;
+  assign record_read_d = active_d & (slot_d >= 4'd2) & (slot_d <= 4'd5);
+  assign current_bank_d = start_q ? pending_bank_q : current_bank_q;
+  assign start_bank_d = read_record0 ? tile_bank : pending_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_logic) begin
+      active_q <= 1'b0;
+      slot_q <= 4'd0;
+      fire_q <= 1'b0;
+      start_q <= 1'b0;
+      pending_q <= 1'b0;
+      accept_q <= 1'b0;
+      record_read_q <= 1'b0;
+      record0_read_q <= 1'b0;
+      record0_wait_q <= 3'd0;
+    end else begin
+      active_q <= active_d;
+      slot_q <= slot_d;
+      fire_q <= fire_d;
+      start_q <= start_d;
+      pending_q <= read_record0 | (pending_q & ~start_q);
+      accept_q <= read_record0;
+      record_read_q <= record_read_d;
+      record0_read_q <= read_record0;
+      record0_wait_q <= read_record0 ? 3'd6 : record0_wait_q - {2'd0, record0_wait_q != 3'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_index_q <= 3'(slot_d - 4'd1);
+    if (read_record0) begin
+      pending_bank_q <= tile_bank;
+      pending_tag_q <= tile_tag;
+      pending_force_q <= force_raw;
+    end
+    if (start_q) begin
+      current_bank_q <= pending_bank_q;
+      current_tag_q <= pending_tag_q;
+      current_force_q <= pending_force_q;
+    end
+  end
+
+  assign tile_accept = accept_q;
+  assign tile_start = start_q;
+  assign tile_pending = pending_q;
+  assign issue_fire = fire_q;
+  assign node_issue_read = record_read_q | read_record0;
+  assign node_issue_address = record_read_q ? {current_tag_q, 2'b00, record_index_q} : {tile_tag, 5'd0};
+
+  // CANDIDATE KIND
+  logic [1:0] this_quadrant_q;
+  logic       kind_quadrant_q;
+  logic       kind_pair_q;
+
+  always_ff @(posedge clk) begin
+    this_quadrant_q <= slot_d[1:0];
+    kind_quadrant_q <= (slot_d[3:2] == 2'd1);
+    kind_pair_q <= (slot_d[3:2] == 2'd2);
+  end
+
+  // PIXEL CANDIDATES
+  logic [LANES-1:0][23:0] this_pixel;
+  logic [LANES-1:0][23:0] start_pixel;
+
+  // NODE RECORDS
+  logic [23:0] read_gradient_x;
+  logic [23:0] read_gradient_y;
+  logic [24:0] read_sum;
+  logic        read_available;
+
+  // Record bits 63 to 49 are zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [14:0] record_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign record_spare = node_read_data[63:49];
+  assign read_gradient_x = node_read_data[23:0];
+  assign read_gradient_y = node_read_data[47:24];
+  assign read_available = node_read_data[48];
+  assign read_sum = {read_gradient_x[23], read_gradient_x} + {read_gradient_y[23], read_gradient_y};
+
+  logic        pending_record_enable_q;
+  logic        tile_record_enable_q;
+  logic        quadrant_record_enable_q;
+  logic        pending_record_clock;
+  logic        tile_record_clock;
+  logic        quadrant_record_clock;
+  logic [23:0] quadrant_gradient_x_q;
+  logic [23:0] quadrant_gradient_y_q;
+  logic [24:0] quadrant_sum_q;
+  logic        quadrant_available_q;
+  logic [23:0] pending_gradient_x_q;
+  logic [23:0] pending_gradient_y_q;
+  logic [24:0] pending_sum_q;
+  logic        pending_available_q;
+  logic [23:0] tile_gradient_x_q;
+  logic [23:0] tile_gradient_y_q;
+  logic [24:0] tile_sum_q;
+  logic [23:0] start_gradient_x;
+  logic [23:0] start_gradient_y;
+  logic [24:0] start_sum;
+  logic        start_available;
+
+  always_ff @(posedge clk) begin
+    pending_record_enable_q <= reset_logic | read_record0;
+    tile_record_enable_q <= reset_logic | start_d;
+    quadrant_record_enable_q <= reset_logic | record_read_q;
+  end
+
+  zcmp_clock_gate u_pending_record_gate (
+    .clk         (clk),
+    .enable      (pending_record_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (pending_record_clock)
+  );
+
+  zcmp_clock_gate u_tile_record_gate (
+    .clk         (clk),
+    .enable      (tile_record_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (tile_record_clock)
+  );
+
+  zcmp_clock_gate u_quadrant_record_gate (
+    .clk         (clk),
+    .enable      (quadrant_record_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (quadrant_record_clock)
+  );
+
+  // Quadrant records arrive one slot ahead of their issue, so the gradient sum comes from a register.
+  always_ff @(posedge quadrant_record_clock) begin
+    quadrant_gradient_x_q <= read_gradient_x;
+    quadrant_gradient_y_q <= read_gradient_y;
+    quadrant_sum_q <= read_sum;
+    quadrant_available_q <= read_available;
+  end
+
+  always_ff @(posedge pending_record_clock) begin
+    pending_gradient_x_q <= read_gradient_x;
+    pending_gradient_y_q <= read_gradient_y;
+    pending_sum_q <= read_sum;
+    pending_available_q <= read_available;
+  end
+
+  // A tile started in the cycle after its record 0 read takes the record straight from the node stack.
+  assign start_gradient_x = record0_read_q ? read_gradient_x : pending_gradient_x_q;
+  assign start_gradient_y = record0_read_q ? read_gradient_y : pending_gradient_y_q;
+  assign start_sum = record0_read_q ? read_sum : pending_sum_q;
+  assign start_available = record0_read_q ? read_available : pending_available_q;
+
+  always_ff @(posedge tile_record_clock) begin
+    tile_gradient_x_q <= start_gradient_x;
+    tile_gradient_y_q <= start_gradient_y;
+    tile_sum_q <= start_sum;
+  end
+
+  // TILE GROUP OFFSET
+  logic [27:0] tile_offset;
+
+  always_comb begin
+    case (this_quadrant_q)
+      2'd1: tile_offset = {{2{tile_gradient_x_q[23]}}, tile_gradient_x_q, 2'b00};
+      2'd2: tile_offset = {{2{tile_gradient_y_q[23]}}, tile_gradient_y_q, 2'b00};
+      2'd3: tile_offset = {tile_sum_q[24], tile_sum_q, 2'b00};
+      default: tile_offset = 28'd0;
+    endcase
+  end
+
+  // LANE GROUP OPERANDS
+  function automatic logic difference_fits(input logic [23:0] minuend, input logic [23:0] subtrahend);
+    logic signed [25:0] difference;
+    difference = $signed({2'b00, minuend}) - $signed({2'b00, subtrahend});
+    return (difference >= -26'sd32768) & (difference <= 26'sd32767);
+  endfunction
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    logic [2:0][3:0] this_select_q;
+    logic [2:0]      start_select_q;
+    logic [27:0] start_origin;
+    logic [27:0] read_origin;
+    logic [27:0] tile_origin;
+    logic [27:0] this_origin;
+    logic [15:0] pair_difference_x;
+    logic [15:0] pair_difference_y;
+    logic        operand_fit;
+    logic [23:0] this_anchor;
+    logic [23:0] this_gradient_x;
+    logic [23:0] this_gradient_y;
+    logic        this_available;
+    logic        operand_enable_q;
+    logic        coefficient_enable_q;
+    logic        prediction_enable_q;
+    logic        check_enable_q;
+    logic        unit_enable_q;
+
+    // Each lane group has its own copy of the start decision and the pixel selects to keep their
+    // fan-out short.
+    logic start_group_q;
+
+    always_ff @(posedge clk) begin
+      if (reset_logic) begin
+        start_group_q <= 1'b0;
+      end else begin
+        start_group_q <= start_d;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 3; b++) begin
+        start_select_q[b] <= (start_bank_d == 2'(b));
+        for (int q = 0; q < 4; q++) begin
+          this_select_q[b][q] <= (current_bank_d == 2'(b)) & (slot_d[1:0] == 2'(q));
+        end
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : gen_pixel_select
+      localparam int L = 4 * g + k;
+      logic [2:0][3:0][23:0] bank_pixel;
+
+      for (genvar b = 0; b < 3; b++) begin : gen_bank
+        for (genvar q = 0; q < 4; q++) begin : gen_quadrant
+          localparam int Z = LANES * q + L;
+          localparam int X = 4 * ((Z >> 4) & 1) + 2 * ((Z >> 2) & 1) + (Z & 1);
+          localparam int Y = 4 * ((Z >> 5) & 1) + 2 * ((Z >> 3) & 1) + ((Z >> 1) & 1);
+          assign bank_pixel[b][q] = bank_pixels[(64 * b + 8 * Y + X) * 24 +: 24];
+        end
+      end
+
+      always_comb begin
+        this_pixel[L] = 24'd0;
+        start_pixel[L] = 24'd0;
+        for (int b = 0; b < 3; b++) begin
+          start_pixel[L] = start_pixel[L] | ({24{start_select_q[b]}} & bank_pixel[b][0]);
+          for (int q = 0; q < 4; q++) begin
+            this_pixel[L] = this_pixel[L] | ({24{this_select_q[b][q]}} & bank_pixel[b][q]);
+          end
+        end
+      end
+    end
+
+    // Origin of the lane group's 2x2 cell (2*(g0*GX + g1*GY)) for the node's own gradients.
+    if (g % 4 == 0) begin : gen_origin_nw
+      assign start_origin = 28'd0;
+      assign read_origin = 28'd0;
+      assign tile_origin = tile_offset;
+    end else if (g % 4 == 1) begin : gen_origin_ne
+      assign start_origin = {{3{start_gradient_x[23]}}, start_gradient_x, 1'b0};
+      assign read_origin = {{3{quadrant_gradient_x_q[23]}}, quadrant_gradient_x_q, 1'b0};
+      assign tile_origin = {{3{tile_gradient_x_q[23]}}, tile_gradient_x_q, 1'b0} + tile_offset;
+    end else if (g % 4 == 2) begin : gen_origin_sw
+      assign start_origin = {{3{start_gradient_y[23]}}, start_gradient_y, 1'b0};
+      assign read_origin = {{3{quadrant_gradient_y_q[23]}}, quadrant_gradient_y_q, 1'b0};
+      assign tile_origin = {{3{tile_gradient_y_q[23]}}, tile_gradient_y_q, 1'b0} + tile_offset;
+    end else begin : gen_origin_se
+      assign start_origin = {{2{start_sum[24]}}, start_sum, 1'b0};
+      assign read_origin = {{2{quadrant_sum_q[24]}}, quadrant_sum_q, 1'b0};
+      assign tile_origin = {{2{tile_sum_q[24]}}, tile_sum_q, 1'b0} + tile_offset;
+    end
+
+    always_comb begin
+      if (kind_quadrant_q) begin
+        this_origin = read_origin;
+      end else if (kind_pair_q) begin
+        this_origin = 28'd0;
+      end else begin
+        this_origin = tile_origin;
+      end
+    end
+
+    // 2x2 node gradients are the pixel differences times 256. Their range check is made from the
+    // operand registers in the next cycle, to keep it off the pixel select path.
+    assign pair_difference_x = this_pixel[4 * g + 1][15:0] - this_pixel[4 * g][15:0];
+    assign pair_difference_y = this_pixel[4 * g + 2][15:0] - this_pixel[4 * g][15:0];
+
+    assign this_anchor = kind_quadrant_q ? this_pixel[0] : this_pixel[4 * g];
+    assign this_gradient_x = kind_quadrant_q ? quadrant_gradient_x_q : {pair_difference_x, 8'd0};
+    assign this_gradient_y = kind_quadrant_q ? quadrant_gradient_y_q : {pair_difference_y, 8'd0};
+    assign this_available = quadrant_available_q;
+
+    // Operand registers
+    logic [3:0][23:0] pixel_q;
+    logic [27:0]      origin_sum_q;
+    logic [23:0]      anchor_q;
+    logic [23:0]      gradient_x_q;
+    logic [23:0]      gradient_y_q;
+    logic             available_q;
+
+    always_ff @(posedge operand_clock[g]) begin
+      for (int k = 0; k < 4; k++) begin
+        pixel_q[k] <= start_group_q ? start_pixel[4 * g + k] : this_pixel[4 * g + k];
+      end
+      origin_sum_q <= start_group_q ? start_origin : this_origin;
+    end
+
+    // Coefficient registers hold through tile groups 1 to 3.
+    always_ff @(posedge coefficient_clock[g]) begin
+      anchor_q <= start_group_q ? start_pixel[0] : this_anchor;
+      gradient_x_q <= start_group_q ? start_gradient_x : this_gradient_x;
+      gradient_y_q <= start_group_q ? start_gradient_y : this_gradient_y;
+      available_q <= start_group_q ? start_available : this_available;
+    end
+
+    assign lane_pixel[4 * g +: 4] = pixel_q;
+    assign group_origin_sum[g] = origin_sum_q;
+    assign group_anchor[g] = anchor_q;
+    assign group_gradient_x[g] = gradient_x_q;
+    assign group_gradient_y[g] = gradient_y_q;
+
+    assign operand_fit = difference_fits(pixel_q[1], pixel_q[0]) & difference_fits(pixel_q[2], pixel_q[0]);
+    assign group_available[g] = (operand_slot[3:2] == 2'd2) ? operand_fit : available_q;
+
+    // Gate enables, one cycle ahead of the edge they open
+    always_ff @(posedge clk) begin
+      operand_enable_q <= reset_logic | fire_d;
+      coefficient_enable_q <= reset_logic | start_d | (this_fire & (slot_d[3:2] != 2'd0));
+      prediction_enable_q <= reset_logic | fire_q;
+      check_enable_q <= reset_logic | prediction_enable_q;
+      unit_enable_q <= reset_logic | fire_d | fire_q | prediction_enable_q;
+    end
+
+    assign operand_enable[g] = operand_enable_q;
+    assign coefficient_enable[g] = coefficient_enable_q;
+    assign prediction_enable[g] = prediction_enable_q;
+    assign check_enable[g] = check_enable_q;
+    assign unit_enable[g] = unit_enable_q;
+  end
+
+  // OPERAND DESCRIPTOR
+  always_ff @(posedge clk) begin
+    if (reset_logic) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= fire_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_slot <= slot_q;
+    operand_tag <= start_q ? pending_tag_q : current_tag_q;
+    operand_bank <= start_q ? pending_bank_q : current_bank_q;
+    operand_force <= start_q ? pending_force_q : current_force_q;
+  end
+
+endmodule
