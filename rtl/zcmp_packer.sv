@@ -168,9 +168,22 @@ module zcmp_packer #(
   logic [7:0]  tile_quadrant_form;
   logic [31:0] tile_pair_form;
 
+  logic [23:0] tile_anchor;
+  logic [23:0] anchor_select;
+
   assign handshake = result_valid & result_ready;
 
+  always_comb begin
+    anchor_select = 24'd0;
+    for (int b = 0; b < 3; b++) begin
+      if (result_bank == 2'(b)) begin
+        anchor_select = bank_pixels[1536*b +: 24];
+      end
+    end
+  end
+
   always_ff @(posedge tile_clk) begin
+    tile_anchor <= anchor_select;
     tile_bank <= result_bank;
     tile_tag <= result_tag;
     tile_mode <= result_mode;
@@ -427,14 +440,24 @@ module zcmp_packer #(
   end
 
   // BANK RELEASE
-  // The release follows the last step that reads the bank, the records or the node stack.
+  // A one-leaf tile needs only its anchor from the bank, which is held from the handshake, so
+  // its bank is released at once. Its node and leaf records stay safe, because the next tile of
+  // the same tag is loaded only after the following tile's bank has been released.
+  logic leaf_tile_taken;
+  logic last_bank_step;
+
+  assign leaf_tile_taken = handshake & (result_mode == 2'd0) & (result_tile_form != 2'd2);
+  assign last_bank_step = step_go & step_final & ~end_step & ~kind_tile;
+
   always_ff @(posedge clk) begin
     if (reset_logic) begin
       bank_release <= 1'b0;
       release_bank <= 2'd0;
     end else begin
-      bank_release <= step_go & step_final & ~end_step;
-      if (step_go & step_final & ~end_step) begin
+      bank_release <= leaf_tile_taken | last_bank_step;
+      if (leaf_tile_taken) begin
+        release_bank <= result_bank;
+      end else if (last_bank_step) begin
         release_bank <= tile_bank;
       end
     end
@@ -533,7 +556,7 @@ module zcmp_packer #(
   end
 
   always_ff @(posedge pixel_clk) begin
-    d1_pixels <= pixel_select;
+    d1_pixels <= kind_tile ? {232'd0, tile_anchor} : pixel_select;
     d1_kind_tile <= kind_tile;
     d1_kind_quadrant <= kind_quadrant;
     d1_kind_pair <= kind_pair;
