@@ -153,5 +153,5 @@ the project.
      - The loader reads rows in the order 0, 7, 3, 4, 1, 2, 5, 6, so every
        corner pixel arrives in the first four reads and the tile is offered
        before the load ends
-     - ``test=workload``. A sustained run of compressed fully split tiles
-       only: open
+     - ``test=workload``, whose split set is a sustained run of compressed
+       fully split tiles only (``split_tile_cycles``)

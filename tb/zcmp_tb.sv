@@ -26,7 +26,8 @@ module zcmp_tb;
   localparam int SET_WORST    = 3;
   localparam int SET_INGEST   = 4;
   localparam int SET_SCENE    = 5;
-  localparam int SET_COUNT    = 6;
+  localparam int SET_SPLIT    = 6;
+  localparam int SET_COUNT    = 7;
 
   localparam int CORE_RESET_CYCLES = 16;      // minimum rst_n length in clk cycles
   localparam int AXIL_RESET_CYCLES = 16;      // minimum s_axil_aresetn length in s_axil_aclk cycles
@@ -179,7 +180,7 @@ module zcmp_tb;
     logic [63:0]   in_edge;       // edge of the last input beat
   } tile_job_t;
 
-  string     set_names [SET_COUNT] = '{"directed", "forced", "random", "worst", "ingest", "scene"};
+  string     set_names [SET_COUNT] = '{"directed", "forced", "random", "worst", "ingest", "scene", "split"};
   tile_job_t tile_library [$];
   int        set_first [SET_COUNT] = '{default: 0};
   int        set_count [SET_COUNT] = '{default: 0};
@@ -1820,6 +1821,7 @@ module zcmp_tb;
 
   task automatic run_workload();
     real worst;
+    real split;
     real ingest;
     real scene;
     int  goal = 192 / lanes < 8 ? 8 : 192 / lanes;
@@ -1833,6 +1835,15 @@ module zcmp_tb;
     worst = steady_interval();
     report_intervals("worst set", input_stalls - stalls);
     $display("FIGURE worst_tile_cycles %0.2f", worst);
+
+    // Compressed fully split tiles alone, so no raw tile shortens the packer's share
+    meta_edges.delete();
+    stalls = input_stalls;
+    queue_at_least(SET_SPLIT, 40);
+    wait_drained("split set", 100000);
+    split = steady_interval();
+    report_intervals("split set", input_stalls - stalls);
+    $display("FIGURE split_tile_cycles %0.2f", split);
 
     meta_edges.delete();
     stalls = input_stalls;
@@ -1854,8 +1865,9 @@ module zcmp_tb;
     print_window(first_beat_times[2], first_beat_times[n - 2]);
     check_counters("workload");
 
-    if (worst < 0.0 || ingest < 0.0 || scene < 0.0) fail("fewer than 37 tiles measured in a throughput run");
+    if (worst < 0.0 || split < 0.0 || ingest < 0.0 || scene < 0.0) fail("fewer than 37 tiles measured in a throughput run");
     if (worst > real'(goal)) fail($sformatf("worst_tile_cycles %0.2f over the goal of %0d at %0d lanes", worst, goal, lanes));
+    if (split > real'(goal)) fail($sformatf("split_tile_cycles %0.2f over the goal of %0d at %0d lanes", split, goal, lanes));
     if (ingest > 8.0) fail($sformatf("ingest_tile_cycles %0.2f over the goal of 8", ingest));
   endtask
 
@@ -1897,7 +1909,7 @@ module zcmp_tb;
       "registers":       sets = '{SET_DIRECTED, SET_FORCED, SET_RANDOM};
       "idle":            sets = '{};
       "quarter":         sets = '{SET_SCENE};
-      "workload":        sets = '{SET_WORST, SET_INGEST, SET_SCENE};
+      "workload":        sets = '{SET_WORST, SET_SPLIT, SET_INGEST, SET_SCENE};
       default: begin
         $display("BENCH FAIL unknown or missing +test=%s", test_name);
         $finish;
