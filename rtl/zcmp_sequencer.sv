@@ -275,11 +275,16 @@ module zcmp_sequencer #(
       quadrant_seen_q <= quadrant_seen_d;
       pair_pending_q <= pair_pending_d;
       length_q <= length_q + length_increment;
-      if (quadrant_event_q) begin
-        quadrant_form_q[2 * event_quadrant_q +: 2] <= event_form_q;
-      end
-      if (pair_event_q) begin
-        pair_form_q[8 * event_quadrant_q +: 8] <= event_pair_form_q;
+
+      // Each quadrant's field is written with a constant index, because the mutation reader of
+      // the sign-off keeps only the first field of a variable part-select beside a full write.
+      for (int q = 0; q < 4; q++) begin
+        if (quadrant_event_q & (event_quadrant_q == 2'(q))) begin
+          quadrant_form_q[2 * q +: 2] <= event_form_q;
+        end
+        if (pair_event_q & (event_quadrant_q == 2'(q))) begin
+          pair_form_q[8 * q +: 8] <= event_pair_form_q;
+        end
       end
     end
   end
