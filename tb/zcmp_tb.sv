@@ -873,11 +873,13 @@ module zcmp_tb;
         if (!axil_abort) fail($sformatf("write of %08h to %03h got no response", data, address));
         return;
       end
+      // Address and data carry unrelated values while their valid is low, which AXI allows,
+      // so a slave that samples them outside the handshake is caught.
       s_axil_awvalid = !aw_done && cycle >= aw_delay;
-      s_axil_awaddr = address;
+      s_axil_awaddr = s_axil_awvalid ? address : 12'($urandom);
       s_axil_wvalid = !w_done && cycle >= w_delay;
-      s_axil_wdata = data;
-      s_axil_wstrb = strobe;
+      s_axil_wdata = s_axil_wvalid ? data : $urandom;
+      s_axil_wstrb = s_axil_wvalid ? strobe : 4'($urandom);
       s_axil_bready = committed && b_wait >= b_delay;
       if (s_axil_awvalid && aw_raised < 0) aw_raised = cycle;
       if (s_axil_wvalid && w_raised < 0) w_raised = cycle;
@@ -926,7 +928,7 @@ module zcmp_tb;
         return;
       end
       s_axil_arvalid = !ar_done && cycle >= ar_delay;
-      s_axil_araddr = address;
+      s_axil_araddr = s_axil_arvalid ? address : 12'($urandom);
       s_axil_rready = ar_done && r_wait >= r_delay;
       if (s_axil_arvalid && ar_raised < 0) ar_raised = cycle;
       if (cycle == 0) raised_edge = core_edge;

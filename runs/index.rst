@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are at SS for setup and FF
+for hold, in the functional mode, unless the row says otherwise. Paths that
+touch the SRAM macros rest on their typical-only views, so every slack here
+is an estimate until sign-off passes. A dash means the stage did not produce
+the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `synthesis-16 <synthesis_16.rst>`_
+     - f4db08c
+     - synthesis
+     - -84 (ideal wires, before repair)
+     - -3,710
+     - -
+     - -
+     - -
+     - 36,712 cells, 9,318 um2
+   * - `placement-16 <placement_16.rst>`_
+     - f4db08c
+     - detailed placement
+     - +41.0
+     - 0
+     - +10.8
+     - -
+     - -
+     - 39,755 cells, 53.3%
+   * - `ingest-rate <ingest_rate.rst>`_
+     - 91dcd25, f4db08c
+     - RTL testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `mutant-baseline <mutant_baseline.rst>`_
+     - 91be8c1
+     - mutation reader
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

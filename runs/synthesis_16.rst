@@ -1,0 +1,47 @@
+First synthesis at 16 lanes
+===========================
+
+The whole RTL was synthesized at commit f4db08c with the project's synthesis
+script (RVT, LVT and SLVT at SS, registers kept with their names and
+polarity, only flops that have a scan twin). The counts decide ``LANES``.
+
+=================  ==========
+Figure             Value
+=================  ==========
+Cells              36,712
+Registers          10,510
+Cell area          9,318 um2
+SLVT share         6.0%
+Worst slack        -84 ps, ideal clocks, fan-out wires, before repair
+=================  ==========
+
+About 10,500 of the cells are inverters behind the QN outputs of the kit's
+flops, and 4,608 registers are the three pixel banks.
+
+Sizing
+------
+
+The plan sets ``LANES`` to the legal value whose placed count lies nearest
+50,000. Only 16 lanes elaborate today, so the other two values are estimated
+from the parts that scale with the lane count:
+
+- One ``zcmp_lane`` synthesized alone is 374 cells, 50 of them registers.
+- Each lane adds a 12-to-1 pixel select and a 24-bit operand register in the
+  issue stage (about 200 cells), and each lane group of four adds its
+  coefficient registers and 2x2 gradient logic (about 450 cells).
+- Placed cells came out at 1.24 times the synthesized count on the first
+  routed layout (45,483 placed for 36,744 synthesized, with the clock tree
+  and repair).
+
+=====  ============================  =========================  ============
+LANES  Synthesized cells             Placed cells                Distance
+                                                                 to 50,000
+=====  ============================  =========================  ============
+8      about 31,200 (estimate)       about 38,700 (estimate)     11,300
+16     36,744 (measured)             45,483 (measured, routed)   4,517
+32     about 47,700 (estimate)       about 59,100 (estimate)     9,100
+=====  ============================  =========================  ============
+
+``LANES`` stays at 16. The 8 and 32 lane figures are estimates because the
+evaluator stops elaboration at any other value, and no run at those values
+exists yet.
