@@ -30,13 +30,15 @@ buffer) pass on the reader's netlist.
 Survivors
 ---------
 
-With the baseline passing, the draw of 50 mutants passed the bars (26 of 30
-over all modules, 14 of 20 in control logic) and four survived. One showed a
+With the baseline passing, the first draw passed the bars (26 of 30 over all
+modules, 14 of 20 in control logic) with four survivors. One showed a
 gap in the testbench: the register file's held write address was captured
 with its condition inverted, which the bench missed because its AXI4-Lite
 master kept the address bus steady outside the handshake. The master now
 drives unrelated values on every address, data and strobe bus while its
-valid is low, and that mutant is caught. The other three remain:
+valid is low, and that mutant is caught. The run after that change (commit
+714e5f4) caught 28 of 30 and 19 of 20, one control mutant having been proved
+equivalent and replaced. The other three survivors remain:
 
 - ``zcmp_counters.sv``: the reset value of counter 0's ``clear_pending``
   inverted. The extra clear lands in the first cycle after the reset, when
