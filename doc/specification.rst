@@ -609,5 +609,7 @@ buffer.
 
 The power grid has M1 and M2 rails, vertical M5 straps (also over every
 macro, to reach its M4 supply pins), horizontal M6 straps, then M8 and M9
-straps. The block's supply pins are on M9 and signals use M1 to M7. The grid
+straps. M6 and M8 both run horizontally, so vertical M7 straps (0.544 um
+wide every 10.8 um) join them, and signal routing on M7 keeps the tracks
+between them. The block's supply pins are on M9 and signals use M1 to M7. The grid
 analysis and the IR budget are given in ZCMP integration notes, Power.
