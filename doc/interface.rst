@@ -95,7 +95,8 @@ Compressed output
 Tiles leave in the order in which they were committed. The words of one tile
 are consecutive, 1 to 4 for a compressed tile and 6 for a raw one, and
 ``m_axis_data_tlast`` is high on the last of them. Unused bits of the last
-word are 0.
+word are 0. Like ``tdata``, ``tlast`` is defined only while ``tvalid`` is
+high, and after a power-up reset it may be unknown until the first word.
 
 With outputs always ready, a tile that splits every quadrant leaves every 12
 cycles at 16 lanes and a one-leaf tile every 8. Under backpressure through
