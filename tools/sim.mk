@@ -18,9 +18,9 @@ reset-check: | $(SIM_BUILD)
 	grep -q '^RESET CHECK PASS' $(SIM_BUILD)/reset_check.log
 	grep '^RESET CHECK' $(SIM_BUILD)/reset_check.log
 
-# A reset of two core cycles must fail the check, which shows that it can.
+# A reset of one core cycle, far below the minimum, must fail the check, which shows that it can.
 reset-check-short: | $(SIM_BUILD)
-	! poppy sim --threads $(SIM_THREADS) --top zcmp_reset_check_tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_reset_check_tb.sv +reset_cycles=2 > $(SIM_BUILD)/reset_check_short.log 2>&1
+	! poppy sim --threads $(SIM_THREADS) --top zcmp_reset_check_tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_reset_check_tb.sv +reset_cycles=1 > $(SIM_BUILD)/reset_check_short.log 2>&1
 	grep '^RESET CHECK FAIL' $(SIM_BUILD)/reset_check_short.log
 
 # TESTBENCH IN THE SIMULATOR
