@@ -20,7 +20,7 @@ the figure.
      - DRC
      - Area
    * - `synthesis-16 <synthesis_16.rst>`_
-     - f4db08c
+     - cb73b28
      - synthesis
      - -84 (ideal wires, before repair)
      - -3,710
@@ -29,7 +29,7 @@ the figure.
      - -
      - 36,712 cells, 9,318 um2
    * - `placement-16 <placement_16.rst>`_
-     - f4db08c
+     - cb73b28
      - detailed placement
      - +41.0
      - 0
@@ -38,7 +38,7 @@ the figure.
      - -
      - 39,755 cells, 53.3%
    * - `ingest-rate <ingest_rate.rst>`_
-     - 91dcd25, f4db08c
+     - 4fea98e, cb73b28
      - RTL testbench
      - -
      - -
@@ -47,7 +47,7 @@ the figure.
      - -
      - -
    * - `mutant-baseline <mutant_baseline.rst>`_
-     - 91be8c1
+     - 2c0c53d
      - mutation reader
      - -
      - -

@@ -4,10 +4,10 @@ Ingest rate of one-leaf tiles
 The first testbench runs on the whole RTL failed the workload run: the
 ingest set of one-leaf tiles came out at one tile every 8.91 cycles on the
 working RTL before the evaluator was committed, and 8.27 cycles at commit
-91dcd25, against the goal of 8. The input never waited for ``s_axis_tile_tready``, so
+4fea98e, against the goal of 8. The input never waited for ``s_axis_tile_tready``, so
 the limit lay behind staging.
 
-A trace of the bank handshakes at 91dcd25 showed the same 25-cycle cycle for
+A trace of the bank handshakes at 4fea98e showed the same 25-cycle cycle for
 every bank that held a plane tile::
 
    1391 RELEASE bank 1
@@ -22,12 +22,12 @@ the gradients, six cycles, although a one-leaf tile needs nothing from the
 bank but its anchor.
 
 The packer now keeps the anchor from the handshake and releases a one-leaf
-tile's bank at once (commit f4db08c). Its node and leaf records stay safe,
+tile's bank at once (commit cb73b28). Its node and leaf records stay safe,
 because the next tile with the same tag is loaded only after the following
 tile's bank has been released, which the packer does in order.
 
 =====================  ==========  ==========  ======
-Figure                 91dcd25     f4db08c     Goal
+Figure                 4fea98e     cb73b28     Goal
 =====================  ==========  ==========  ======
 ingest_tile_cycles     8.27        7.94        8
 worst_tile_cycles      11.97       11.97       12

@@ -1,7 +1,7 @@
 Mutant baseline on the mutation reader
 ======================================
 
-The first mutant run (commit 91be8c1) stopped before drawing any mutant:
+The first mutant run (commit 2c0c53d) stopped before drawing any mutant:
 with no mutant on, the directed run failed on the RTL as the sign-off's
 mutation reader elaborates it::
 
@@ -37,7 +37,7 @@ with its condition inverted, which the bench missed because its AXI4-Lite
 master kept the address bus steady outside the handshake. The master now
 drives unrelated values on every address, data and strobe bus while its
 valid is low, and that mutant is caught. The run after that change (commit
-714e5f4) caught 28 of 30 and 19 of 20, one control mutant having been proved
+ae7b610) caught 28 of 30 and 19 of 20, one control mutant having been proved
 equivalent and replaced. The other three survivors remain:
 
 - ``zcmp_counters.sv``: the reset value of counter 0's ``clear_pending``

@@ -1,7 +1,7 @@
 Placed timing at 16 lanes
 =========================
 
-The flow ran from synthesis through detailed placement at commit f4db08c
+The flow ran from synthesis through detailed placement at commit cb73b28
 (``make ci-flow detail_place``), with scan flops swapped in, eight chains
 stitched, the functional constraints with 5% derates, 10% on the SRAMs and
 the port budgets from the mean clock arrival. Clocks are ideal and wires are

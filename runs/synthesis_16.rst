@@ -1,7 +1,7 @@
 First synthesis at 16 lanes
 ===========================
 
-The whole RTL was synthesized at commit f4db08c with the project's synthesis
+The whole RTL was synthesized at commit cb73b28 with the project's synthesis
 script (RVT, LVT and SLVT at SS, registers kept with their names and
 polarity, only flops that have a scan twin). The counts decide ``LANES``.
 
