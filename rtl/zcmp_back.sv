@@ -128,6 +128,7 @@ module zcmp_back #(
 
   zcmp_output_buffer u_output_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .stage_clk     (output_clk),
     .reset_logic   (reset_logic),
     .in_valid      (word_valid),
@@ -170,6 +171,7 @@ module zcmp_back #(
 
   zcmp_metadata_fifo u_metadata_fifo (
     .clk            (clk),
+    .scan_en        (scan_en),
     .stage_clk      (output_clk),
     .reset_logic    (reset_logic),
     .write          (meta_write),

@@ -215,6 +215,7 @@ module zcmp_evaluator #(
   // LEAF RECORDS
   zcmp_leaf_records u_leaf_records (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (leaf_write),
     .write_address (leaf_write_address),
     .write_data    (leaf_write_data),

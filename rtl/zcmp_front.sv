@@ -118,6 +118,7 @@ module zcmp_front #(
 
   zcmp_staging u_staging (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (staging_write),
     .write_address (staging_write_address),
     .write_data    (staging_write_data),
@@ -204,6 +205,7 @@ module zcmp_front #(
   // NODE STACK
   zcmp_node_stack u_node_stack (
     .clk                (clk),
+    .scan_en            (scan_en),
     .write_enable       (node_write),
     .write_address      (node_write_address),
     .write_data         (node_write_data),

@@ -1,6 +1,7 @@
 // Leaf record memory that holds each issued group's residuals for the packer.
 module zcmp_leaf_records (
   input  logic        clk,
+  input  logic        scan_en,
 
   // SEQUENCER WRITE
   input  logic        write_enable,
@@ -15,6 +16,7 @@ module zcmp_leaf_records (
 
   zcmp_regfile_128x64 u_regfile (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

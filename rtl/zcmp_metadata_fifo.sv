@@ -1,6 +1,7 @@
 // Metadata FIFO in the 256x32 SRAM that numbers the tiles as their beats are written.
 module zcmp_metadata_fifo (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        stage_clk,
   input  logic        reset_logic,
 
@@ -40,6 +41,7 @@ module zcmp_metadata_fifo (
 
   zcmp_sram_256x32 u_sram (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (write | do_read),
     .write      (write),
     .address    (write ? write_pointer : read_pointer),

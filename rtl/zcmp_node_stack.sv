@@ -1,6 +1,7 @@
 // Node record store, written by the coefficient unit and read by the issue stage and the packer.
 module zcmp_node_stack (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [6:0]  write_address,   // {tag, index}
   input  logic [63:0] write_data,
@@ -23,6 +24,7 @@ module zcmp_node_stack (
 
   zcmp_regfile_128x64 u_regfile (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

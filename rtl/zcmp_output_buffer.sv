@@ -1,6 +1,7 @@
 // Data word FIFO in the 64x256 SRAM with a register bypass while it is empty.
 module zcmp_output_buffer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         stage_clk,
   input  logic         reset_logic,
 
@@ -78,6 +79,7 @@ module zcmp_output_buffer (
 
   zcmp_sram_64x256 u_sram (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (do_read | do_write),
     .write      (do_write),
     .address    (do_write ? write_pointer : read_pointer),

@@ -1,6 +1,7 @@
 // Single-port 64x256 SRAM wrapper with one-cycle read latency.
 module zcmp_sram_64x256 (
   input  logic         clk,
+  input  logic         test_enable,  // scan_en
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
@@ -8,8 +9,20 @@ module zcmp_sram_64x256 (
   output logic [255:0] read_data    // valid the cycle after a read, held until the next access
 );
 
+  // MACRO CLOCK
+  // The macro is clocked only in the cycles that access it, because its view charges the clock
+  // pin on every edge.
+  logic macro_clk;
+
+  zcmp_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -1,6 +1,7 @@
 // Tile staging store of sixteen slots, each row split across three register files.
 module zcmp_staging (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_enable,
   input  logic [6:0]   write_address,   // {slot, row}
   input  logic [191:0] write_data,
@@ -13,6 +14,7 @@ module zcmp_staging (
   for (genvar third = 0; third < 3; third++) begin : g_third
     zcmp_regfile_128x64 u_regfile (
       .clk           (clk),
+      .test_enable   (scan_en),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (write_data[64*third +: 64]),
