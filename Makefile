@@ -14,15 +14,23 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 MACRO_MASTERS := fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place \
+          clock_tree global_route detail_route fill eco_shift eco
 floorplan_db    := 1_floorplan
 pdn_db          := 2_pdn
 scan_swap_db    := 3_scan_swap
 global_place_db := 4_global_place
 scan_stitch_db  := 5_scan_stitch
 detail_place_db := 6_detail_place
+clock_tree_db   := 7_clock_tree
+global_route_db := 8_global_route
+detail_route_db := 9_detail_route
+fill_db         := 10_fill
+eco_shift_db    := 11_eco_shift
+eco_db          := 12_eco
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place ci-flow \
+        clock_tree global_route detail_route fill eco_shift eco gds views signoff signoff-slack \
         check-floorplan picture equiv early clean-pnr clean
 
 all: detail_place check-floorplan
@@ -53,6 +61,56 @@ $(eval $(call stage_rule,scan_swap,$(PNR_DIR)/2_pdn.odb))
 $(eval $(call stage_rule,global_place,$(PNR_DIR)/3_scan_swap.odb))
 $(eval $(call stage_rule,scan_stitch,$(PNR_DIR)/4_global_place.odb))
 $(eval $(call stage_rule,detail_place,$(PNR_DIR)/5_scan_stitch.odb))
+$(eval $(call stage_rule,clock_tree,$(PNR_DIR)/6_detail_place.odb flow/clock_reports.tcl))
+$(eval $(call stage_rule,global_route,$(PNR_DIR)/7_clock_tree.odb flow/clock_reports.tcl))
+$(eval $(call stage_rule,detail_route,$(PNR_DIR)/8_global_route.odb))
+$(eval $(call stage_rule,fill,$(PNR_DIR)/9_detail_route.odb))
+$(eval $(call stage_rule,eco_shift,$(PNR_DIR)/10_fill.odb))
+$(eval $(call stage_rule,eco,$(PNR_DIR)/11_eco_shift.odb flow/clock_reports.tcl))
+
+# GDS
+KIT_DIR     := $(FLOW_HOME)/platforms/asap7
+FINAL_DB    := $(PNR_DIR)/12_eco.odb
+FINAL_DEF   := $(PNR_DIR)/12_eco.def
+GDS         := $(BUILD)/zcmp.gds
+KIT_LEFS    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,$(MACRO_MASTERS),$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS     := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout for its SRAMs, which stay empty cells in the GDS.
+gds: $(GDS)
+$(GDS): $(FINAL_DB) flow/merge_gds.py
+	$(GDS_MERGE) flow/merge_gds.py --def $(FINAL_DEF) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	  --allow-empty 'fake.*' --top zcmp --out $@ 2>&1 | grep -v "No mapping for layer" | tee $(PNR_DIR)/merge_gds.log
+
+# HAND-OFF VIEWS
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES   := $(GDS) $(VIEWS_DIR)/zcmp.lef $(VIEWS_DIR)/zcmp.v $(VIEWS_DIR)/zcmp.sdc \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/zcmp_$(corner).lib $(VIEWS_DIR)/zcmp_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+# The timing views are written against the functional constraints without the input driving cell.
+$(VIEWS_DIR)/sdc/zcmp_func.sdc: constraints/zcmp_func.sdc constraints/zcmp_ports.tcl
+	@mkdir -p $(@D)
+	cp constraints/zcmp_func.sdc $@
+	sed '/^set_driving_cell/d' constraints/zcmp_ports.tcl > $(@D)/zcmp_ports.tcl
+	! grep -q set_driving_cell $(@D)/zcmp_ports.tcl
+
+$(VIEWS_DIR)/zcmp.lef $(VIEWS_DIR)/zcmp.v $(VIEWS_DIR)/zcmp.sdc &: $(FINAL_DB) flow/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) $(call pnr_command,flow/abstract.tcl) > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(VIEWS_DIR)/abstract.log | head -20; exit 1; }
+
+define corner_views
+$(VIEWS_DIR)/zcmp_$(1).lib $(VIEWS_DIR)/zcmp_$(1).spef &: $(FINAL_DB) flow/timing_views.tcl flow/settings.tcl $(VIEWS_DIR)/sdc/zcmp_func.sdc
+	ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) ZCMP_CORNER=$(1) $$(call pnr_command,flow/timing_views.tcl) > $(VIEWS_DIR)/timing_$(1).log 2>&1 \
+	  || { grep -E "ERROR|Error" $(VIEWS_DIR)/timing_$(1).log | head -20; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
 # CI FLOW
 # Synthesis through the stitched first placement, then equivalence of its netlist.
@@ -64,9 +122,9 @@ check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl
 	ZCMP_DEF=$(FLOORPLAN_DEF) $(call checker_command,scripts/check_floorplan.tcl) \
 	  2>&1 | tee $(PNR_DIR)/check_floorplan.log
 
-picture: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl
-	ZCMP_DEF=$(PNR_DIR)/6_detail_place.def ZCMP_IMAGE=$(BUILD)/zcmp_placed.png \
-	  $(call viewer_command,flow/picture.tcl) > $(PNR_DIR)/picture.log 2>&1
+picture: $(BUILD)/zcmp.png
+$(BUILD)/zcmp.png: $(FINAL_DB) flow/picture.tcl
+	ZCMP_DEF=$(FINAL_DEF) ZCMP_IMAGE=$@ $(call viewer_command,flow/picture.tcl) > $(PNR_DIR)/picture.log 2>&1
 
 early: $(PNR_DIR)/6_detail_place.odb
 	$(SIGNOFF) run signoff/zcmp.toml --early $(PNR_DIR)/6_detail_place.def
@@ -75,7 +133,27 @@ clean-pnr:
 	rm -rf $(PNR_DIR)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(VIEWS_DIR) $(GDS) $(BUILD)/zcmp.png
+
+# SIGN-OFF
+# A clean rebuild to GDS and the hand-off views, the sign-off command, then the project's own
+# checks, which all run even when an earlier one fails.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    ?= $(BUILD)/signoff/full
+PROJECT_CHECKS ?= check-floorplan own-checks
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) views picture
+	status=0; \
+	$(SIGNOFF) run signoff/zcmp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# Slack and limits alone, between layouts.
+signoff-slack: $(FINAL_DB)
+	$(SIGNOFF) run signoff/zcmp.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/slack
 
 include tools/equiv.mk
 -include tools/sim.mk
+-include tools/checks.mk

@@ -74,6 +74,11 @@ proc check_constrained {{skip_pins ""}} {
     # The timer also lists endpoints whose hold check an exception removed on purpose
     # (the reset synchronizers' first stage); those with a setup or delay bound pass.
     set pattern [string map {[ \\[ ] \\]} $line]
+    # Behind the tree the timer also lists inputs that drive nothing, which are no endpoints.
+    if {[string first / $line] < 0} {
+      set net [[[ord::get_db_block] findBTerm $line] getNet]
+      if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    }
     set pin [expr {[string first / $line] >= 0 ? [get_pins $pattern] : [get_ports $pattern]}]
     sta::with_output_to_variable report [list report_checks -to $pin -path_delay max]
     if {[string match "*slack*" $report]} continue

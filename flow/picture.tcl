@@ -5,4 +5,5 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macro_masters { read_lef $kit_dir/lef/$macro.lef }
 read_def $::env(ZCMP_DEF)
 
-save_image -width 1200 $::env(ZCMP_IMAGE)
+# The supply straps on M5 to M9 cover the die, so the picture leaves them out.
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(ZCMP_IMAGE)

@@ -76,8 +76,57 @@ set repair_max_utilization 75
 set target_utilization 54.0
 set utilization_tolerance 4.0
 
+# PORT BUFFERS
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer_skip {clk s_axil_aclk scan_en test_mode}
+
+# CLOCK TREE
+set clock_layers {M4 M7}              ;# trunks; leaves take the signal layers
+set clock_wire_layer M5               ;# leaf estimate, where the platform figure is far too resistive
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_cluster_size 24
+set clock_cluster_diameter 40.0
+set clock_max_skew 30                 ;# ps
+set clock_ndr root_only
+set balance_clock s_axil_aclk         ;# delayed at its root to arrive with the core clock
+set balance_reference clk
+set balance_buffer BUFx4_ASAP7_75t_R
+set balance_tolerance 5               ;# ps
+set balance_limit 24
+set clock_macro_lead 15               ;# ps an SRAM clock pin may arrive before the mean
+set port_register_skip {clk s_axil_aclk rst_n s_axil_aresetn scan_en test_mode scan_in* scan_out*}
+set clock_tree_setup_margin 0
+set clock_tree_hold_margin 4           ;# ps; the router's extraction met sign-off's fast-corner hold within 1 ps
+
+# GLOBAL ROUTE
+set route_signal_layers {M2 M7}
+set route_layer_adjustments {M2 0.50 M3 0.30 M4-M7 0.20}
+set route_congestion_iterations 100
+set route_setup_margin 0
+set route_hold_margin 4
+
+# DETAILED ROUTE
+set detail_route_iterations 64
+set detail_route_seed 0
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set shift_sdc constraints/zcmp_shift.sdc
+set eco_setup_margin 12               ;# ps; sign-off read setup between 10 ps worse and 7 ps better than the router's extraction
+set eco_hold_margin 1                 ;# ps; sign-off read hold within 1.3 ps of the router's extraction in three runs
+set eco_hold_beyond 3
+set eco_rounds 3
+
 # CELLS
 # Kept in step with synthesis: only flops with a scan twin, no latches, and no clock
 # gates beyond the instantiated ones.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* ICGx1p* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQN*}
+# Hold repair alone may use the delay cells, which the pattern *xp* above bars from
+# everything else, and with them hold repair needs fewer cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set threads 8

@@ -6,7 +6,7 @@ related_clocks = [["clk", "s_axil_aclk"]]
 
 [files]
 synth = "build/synth/synth.v"
-def = "build/pnr/6_detail_place.def"
+def = "build/pnr/12_eco.def"
 gds = "build/zcmp.gds"
 
 # MODES
@@ -25,6 +25,23 @@ sdc = ["constraints/zcmp_shift.sdc"]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
+
+# UNUSED PORT BITS
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the AXI4-Lite slave answers every transfer with OKAY, as the interface specification gives"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+         "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]",
+         "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]",
+         "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+         "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
+         "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "addresses are word aligned with bits [1:0] ignored, and the only writable bits are CONTROL[0] and COUNTER_CLEAR[4:0], so the register file reads wdata[4:0] and wstrb[0] alone"
 
 # MACROS
 [[macro]]

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(ZCMP_BUILD)
+set views_dir $::env(ZCMP_VIEWS)
+set corner $::env(ZCMP_CORNER)
+
+# LIBRARIES
+# One corner a session, because with several loaded the timing model takes the slow
+# corner's clock-to-output at every corner.
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach macro $macro_masters { read_lef $kit_dir/lef/$macro.lef }
+foreach vt $vt_flavours {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+  }
+}
+foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
+set_thread_count $threads
+
+# DESIGN
+# The constraints are the functional ones without the input driving cell, which the
+# timing model would otherwise count into every arc from a port.
+read_db $build_dir/12_eco.odb
+set ::clock_tree_built 1
+set ::zcmp_scan_free 0
+source $views_dir/sdc/zcmp_func.sdc
+
+# PARASITICS
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $views_dir/zcmp_$corner.spef
+read_spef $views_dir/zcmp_$corner.spef
+
+# TIMING MODEL
+write_timing_model -library_name zcmp_$corner $views_dir/zcmp_$corner.lib
+report_checks -path_delay min_max -group_path_count 3 > $views_dir/zcmp_$corner.timing.rpt
