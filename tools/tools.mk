@@ -13,6 +13,9 @@ viewer_command = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $
 CHECKER       := openroad
 checker_command = $(CHECKER) -no_init -no_splash -exit $(1)
 
+# GDS MERGE
+GDS_MERGE     := $(PYTHON_EXE)
+
 # EQUIVALENCE
 EQUIV         := eqcheck
 EQUIV_JOB     := tools/equiv.yaml
