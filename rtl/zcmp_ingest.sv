@@ -47,7 +47,7 @@ module zcmp_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset_logic) begin
       beat_valid <= 1'b0;
     end else begin
@@ -55,13 +55,13 @@ module zcmp_ingest (
     end
   end
 
-  // The data register is opened whenever tready is, because tvalid is not known a cycle early.
-  always_ff @(posedge clk) begin
-    data_enable <= reset_logic | ready_next;
-  end
+  // The data register's gate takes tvalid straight from the port, because no earlier copy of it
+  // exists, and an idle port must not clock 193 flops every cycle. The port budget leaves the gate
+  // half a cycle, and the gate sits on the free clock so that the unit gate can stay shut at idle.
+  assign data_enable = reset_logic | (s_axis_tile_tvalid & ready);
 
   zcmp_clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (data_enable),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
@@ -143,6 +143,8 @@ module zcmp_ingest (
 
   // STATUS
   assign holds_beats = beat_valid | (beat_count != 3'd0);
-  assign wake = ready | ready_next | beat_valid;
+  // A beat taken at the coming edge is written at the edge after, and its event pulses fall at
+  // the one after that, so the unit clock follows the handshake by two edges.
+  assign wake = (s_axis_tile_tvalid & ready) | beat_valid;
 
 endmodule

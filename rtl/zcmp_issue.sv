@@ -118,7 +118,8 @@ module zcmp_issue #(
   assign next_available = (pending_q & ~start_q) | read_record0;
   assign start_d = tile_done & next_available & room_next & ~reset_logic;
   assign active_d = start_d | ~tile_done;
-  assign slot_d = start_d ? 4'd0 : slot_q + 4'd1;
+  // The slot holds while no tile is open, so the selects and descriptors below stay still at idle.
+  assign slot_d = start_d ? 4'd0 : (active_q ? slot_q + 4'd1 : slot_q);
   assign fire_d = start_d | this_fire;
   assign record_read_d = active_d & (slot_d >= 4'd2) & (slot_d <= 4'd5);
   assign current_bank_d = start_q ? pending_bank_q : current_bank_q;
