@@ -29,6 +29,8 @@ fill_db         := 10_fill
 eco_shift_db    := 11_eco_shift
 eco_db          := 12_eco
 
+
+.PHONY: readme-picture bump-sources
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place ci-flow \
         clock_tree global_route detail_route fill eco_shift eco gds views signoff signoff-slack \
         check-floorplan picture equiv early clean-pnr clean
@@ -125,6 +127,18 @@ check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl
 picture: $(BUILD)/zcmp.png
 $(BUILD)/zcmp.png: $(FINAL_DB) flow/picture.tcl
 	ZCMP_DEF=$(FINAL_DEF) ZCMP_IMAGE=$@ $(call viewer_command,flow/picture.tcl) > $(PNR_DIR)/picture.log 2>&1
+
+# DROP ANALYSIS FEED POINTS
+# The parent's bump array as the integration notes give it: 16 um pads, each rail every 50 um,
+# VDD pads centred at (25, 25) and VSS pads at (0, 0) from the die's lower left corner.
+BUMP_ARRAY := 50 16 25 25 0 0
+bump-sources: $(FINAL_DB) flow/bump_sources.py
+	python3 flow/bump_sources.py $(FINAL_DEF) signoff/zcmp.bumps.toml $(BUMP_ARRAY)
+
+# The README's picture is committed, so it is drawn small from the routed layout.
+readme-picture: $(FINAL_DB) flow/picture.tcl
+	ZCMP_DEF=$(FINAL_DEF) ZCMP_IMAGE=$(realpath .)/doc/images/zcmp_layout.png ZCMP_IMAGE_WIDTH=640 \
+	  $(call viewer_command,flow/picture.tcl) > $(PNR_DIR)/readme_picture.log 2>&1
 
 early: $(PNR_DIR)/6_detail_place.odb
 	$(SIGNOFF) run signoff/zcmp.toml --early $(PNR_DIR)/6_detail_place.def

@@ -145,10 +145,24 @@ The supply pins ``VDD`` and ``VSS`` are straps on M9, the top layer of the
 block's grid (ZCMP specification, Floorplan).
 
 The static IR drop inside the block must stay under 3% of the supply per
-rail, measured from its M9 pins. The grid analysis feeds those pins from
-16 um pads at 50 um pitch, as the parent's bumps do, and counts each of the
-seven SRAMs at 1.5 mW. Drops in a hierarchy add, so the block's 3% is its own
-share. The parent's drop from its bumps to these pins comes on top, and the
+rail, measured from its M9 pins. The grid analysis feeds those pins from the
+parent's bumps, 16 um pads at 50 um pitch for each rail, and adds 1.5 mW for
+each of the seven SRAMs to their own figures. The parent must place its bump
+array on the block as the analysis assumes:
+
+============  ======================================  =========================
+Rail          Pad centres, from the die's lower left  Pitch
+============  ======================================  =========================
+``VDD``       (25 + 50i, 25 + 50j) um                 50 um in x and y
+``VSS``       (50i, 50j) um                           50 um in x and y
+============  ======================================  =========================
+
+Every M9 strap of a rail that lies under one of its pads is fed along the
+pad's 16 um. We chose the VSS array to start at the die's corner because the
+staging column on the west edge draws the most current. Two other
+alignments were tried (run records, IR drop), and one of them read 2.68%,
+so a parent that moves the array must run the drop analysis again. Drops in
+a hierarchy add, so the block's 3% is its own share. The parent's drop from its bumps to these pins comes on top, and the
 parent must keep that drop within what the chip's budget leaves after the
 block's share.
 

@@ -55,3 +55,39 @@ the figure.
      - -
      - -
      - -
+   * - `signoff-1 <signoff_first.rst>`_
+     - before 4fea98e
+     - whole sign-off
+     - +32.4
+     - 0
+     - +10.6
+     - 1 edge
+     - 0
+     - 59.8%
+   * - `signoff-3 <signoff_first.rst>`_
+     - 087478e
+     - whole sign-off
+     - +26.2
+     - 0
+     - +5.7
+     - 16 edges
+     - 0
+     - 59.1%
+   * - `signoff-4 <signoff_first.rst>`_
+     - ff4a31e
+     - whole sign-off, OPEN (ir, record)
+     - +43.4
+     - 0
+     - +1.7
+     - 7 edges
+     - 0
+     - 44,706 cells, 59.0%
+   * - `ir-drop <ir_drop.rst>`_
+     - ff4a31e
+     - power and drop only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.82% worst rail with bump array B

@@ -29,17 +29,17 @@ from the parts that scale with the lane count:
 - Each lane adds a 12-to-1 pixel select and a 24-bit operand register in the
   issue stage (about 200 cells), and each lane group of four adds its
   coefficient registers and 2x2 gradient logic (about 450 cells).
-- Placed cells came out at 1.24 times the synthesized count on the first
-  routed layout (45,483 placed for 36,744 synthesized, with the clock tree
-  and repair).
+- Placed cells came out at 1.20 times the synthesized count on the routed
+  layout of run signoff-4 (44,706 placed for 37,352 synthesized at commit
+  ff4a31e, with the clock tree, hold repair and port buffers).
 
 =====  ============================  =========================  ============
 LANES  Synthesized cells             Placed cells                Distance
                                                                  to 50,000
 =====  ============================  =========================  ============
-8      about 31,200 (estimate)       about 38,700 (estimate)     11,300
-16     36,744 (measured)             45,483 (measured, routed)   4,517
-32     about 47,700 (estimate)       about 59,100 (estimate)     9,100
+8      about 31,900 (estimate)       about 38,200 (estimate)     11,800
+16     37,352 (measured)             44,706 (measured, routed)   5,294
+32     about 48,400 (estimate)       about 57,900 (estimate)     7,900
 =====  ============================  =========================  ============
 
 ``LANES`` stays at 16. The 8 and 32 lane figures are estimates because the

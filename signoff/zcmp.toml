@@ -1,4 +1,5 @@
-include = "signoff/zcmp.limits.toml"
+# The feed points of the drop analysis are generated from the routed grid, see signoff/zcmp.bumps.toml.
+include = ["signoff/zcmp.limits.toml", "signoff/zcmp.bumps.toml"]
 design = "design.json"
 
 # s_axil_aclk is the parent's in-phase divide-by-two of clk.
@@ -75,14 +76,3 @@ scheme = "other"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "test_mode hands both resets to the tester past the synchronizers, and the tester drives them as inputs timed to 4.0 ns"
-
-# POWER
-# Feed points lie on the M9 straps under the parent's 16 um bumps, one rail's bumps every 50 um
-# and the other rail's bumps 25 um across from them.
-[power]
-mode = "func"
-sources.VDD = [["M9", 18.160, 25.0], ["M9", 28.960, 25.0], ["M9", 72.160, 25.0], ["M9", 82.960, 25.0],
-               ["M9", 126.160, 25.0], ["M9", 169.360, 25.0], ["M9", 18.160, 75.0], ["M9", 28.960, 75.0],
-               ["M9", 72.160, 75.0], ["M9", 82.960, 75.0], ["M9", 126.160, 75.0], ["M9", 169.360, 75.0]]
-sources.VSS = [["M9", 47.360, 25.0], ["M9", 101.360, 25.0], ["M9", 144.560, 25.0], ["M9", 155.360, 25.0],
-               ["M9", 47.360, 75.0], ["M9", 101.360, 75.0], ["M9", 144.560, 75.0], ["M9", 155.360, 75.0]]
