@@ -5,7 +5,7 @@ YOSYS            ?= yosys
 VERILATOR        ?= verilator
 CHECK_THREADS    ?= 4
 CHECK_CELLS       = $(CHECKS_DIR)/cells/asap7_tt_cells.v
-CHECK_GATE_MODELS := sim/cells/ICGx1_ASAP7_75t_R.v
+CHECK_GATE_MODELS := sim/cells/ICGx1_ASAP7_75t_R.v sim/cells/ICGx1_ASAP7_75t_flavours.v
 CHECK_MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 
 # LAYOUT UNDER CHECK
