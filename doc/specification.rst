@@ -505,7 +505,11 @@ parasitics at TT, from three testbench runs on the same depth scene: idle
 (clocks running, reset done, no tiles), quarter load (one tile offered in
 every fourth 8-cycle slot) and sustained (a tile offered in every slot). A
 slot is the eight cycles of one tile's ingest. Each run prints its power
-window as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, and the
+window as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. In the two
+loaded runs the window runs from the metadata beat of the scene's third
+tile to that of its third-last, so that it holds the processing of the same
+60 tiles in both, whereas staging lets the sustained run's input lead its
+output by up to sixteen tiles. The
 sustained run prints the scene's tile interval T as ``FIGURE
 scene_tile_cycles``. The targets are idle at most 15% and quarter load at most
 40% of sustained power.

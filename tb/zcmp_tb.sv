@@ -1793,22 +1793,29 @@ module zcmp_tb;
     end
   endtask
 
+  // The power windows of the loaded runs run between metadata beats, so that each holds the
+  // processing of whole tiles. Input beats would not do in the sustained run, where staging lets
+  // the input run up to sixteen tiles ahead of the evaluator.
+  task automatic print_tile_window(input string label);
+    int n = meta_edges.size();
+    if (n < 8) begin
+      fail($sformatf("%s has %0d tiles, too few for a power window", label, n));
+      return;
+    end
+    print_window(edge_time(meta_edges[2]), edge_time(meta_edges[n - 2]));
+    $display("bench: %s window over %0d tiles", label, n - 4);
+  endtask
+
   task automatic run_quarter();
-    int n;
     first_beat_times.delete();
+    meta_edges.delete();
     @(core_quiet);
     slot_tiles = 4;
     slot_origin = core_edge + 1;
     queue_set(SET_SCENE);
     wait_drained("quarter load", 400000);
     slot_tiles = 0;
-    n = first_beat_times.size();
-    if (n < 8) begin
-      fail($sformatf("scene set has %0d tiles, too few for a power window", n));
-      return;
-    end
-    print_window(first_beat_times[2], first_beat_times[n - 2]);
-    $display("bench: quarter load window over %0d tiles", n - 4);
+    print_tile_window("quarter load");
     check_counters("quarter load");
   endtask
 
@@ -1827,7 +1834,6 @@ module zcmp_tb;
     real ingest;
     real scene;
     int  goal = 192 / lanes < 8 ? 8 : 192 / lanes;
-    int  n;
     longint stalls;
 
     meta_edges.delete();
@@ -1862,9 +1868,8 @@ module zcmp_tb;
     wait_drained("scene set", 200000);
     scene = steady_interval();
     report_intervals("scene set", input_stalls - stalls);
-    n = first_beat_times.size();
     $display("FIGURE scene_tile_cycles %0.2f", scene);
-    print_window(first_beat_times[2], first_beat_times[n - 2]);
+    print_tile_window("scene");
     check_counters("workload");
 
     if (worst < 0.0 || split < 0.0 || ingest < 0.0 || scene < 0.0) fail("fewer than 37 tiles measured in a throughput run");
