@@ -14,8 +14,10 @@ set func_sdc constraints/zcmp_func.sdc
 
 # FLOORPLAN
 set site_name asap7sc7p5t
-set core_rows 426                     ;# 115.02 um
-set core_sites 3204                   ;# 173.016 um
+# Fixed at RTL freeze from the routed area of run signoff-5 (11,008 um2 of cells, taps and macros)
+# for 54% over the core less the keep-out.
+set core_rows 437                     ;# 117.99 um
+set core_sites 3290                   ;# 177.66 um
 set core_margin 2.16                  ;# core to die on every side
 set keepout_share 0.2                 ;# side of the north-east keep-out over the die height
 set macro_halo 2.0

@@ -112,6 +112,28 @@ module zcmp_issue #(
     end
   end
 
+  // ISSUE CLOCK
+  // The schedule state runs only while a tile is offered or open, or its last effects are still
+  // settling, so an idle issue stage draws no clock. tile_valid comes straight from the front's
+  // register, because a tile may be taken in the first cycle that it is offered.
+  logic issue_busy;
+  logic issue_enable_q;
+  logic issue_clock;
+
+  assign issue_busy = read_record0 | active_d | active_q | pending_q | start_q | fire_q | accept_q
+                    | record_read_q | record0_read_q | (record0_wait_q != 3'd0) | operand_valid;
+
+  always_ff @(posedge clk) begin
+    issue_enable_q <= reset_logic | issue_busy;
+  end
+
+  zcmp_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_enable_q | tile_valid),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
   // Quadrant record reads own slots 2 to 5, so a record 0 read waits for a free cycle. One record 0
   // read in any 7 cycles keeps the issue stage to 5 reads in 7, which the packer's read budget needs.
   assign read_record0 = tile_valid & ~accept_q & ~pending_q & ~record_read_q & (record0_wait_q == 3'd0) & ~reset_logic;
@@ -125,7 +147,7 @@ module zcmp_issue #(
   assign current_bank_d = start_q ? pending_bank_q : current_bank_q;
   assign start_bank_d = read_record0 ? tile_bank : pending_bank_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clock) begin
     if (reset_logic) begin
       active_q <= 1'b0;
       slot_q <= 4'd0;
@@ -149,7 +171,7 @@ module zcmp_issue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clock) begin
     record_index_q <= 3'(slot_d - 4'd1);
     if (read_record0) begin
       pending_bank_q <= tile_bank;
@@ -175,7 +197,7 @@ module zcmp_issue #(
   logic       kind_quadrant_q;
   logic       kind_pair_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clock) begin
     this_quadrant_q <= slot_d[1:0];
     kind_quadrant_q <= (slot_d[3:2] == 2'd1);
     kind_pair_q <= (slot_d[3:2] == 2'd2);
@@ -321,7 +343,7 @@ module zcmp_issue #(
     // fan-out short.
     logic start_group_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge issue_clock) begin
       if (reset_logic) begin
         start_group_q <= 1'b0;
       end else begin
@@ -329,7 +351,7 @@ module zcmp_issue #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge issue_clock) begin
       for (int b = 0; b < 3; b++) begin
         start_select_q[b] <= (start_bank_d == 2'(b));
         for (int q = 0; q < 4; q++) begin
@@ -451,7 +473,7 @@ module zcmp_issue #(
   end
 
   // OPERAND DESCRIPTOR
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clock) begin
     if (reset_logic) begin
       operand_valid <= 1'b0;
     end else begin
@@ -459,7 +481,7 @@ module zcmp_issue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clock) begin
     operand_slot <= slot_q;
     operand_tag <= start_q ? pending_tag_q : current_tag_q;
     operand_bank <= start_q ? pending_bank_q : current_bank_q;
