@@ -30,7 +30,7 @@ eco_shift_db    := 11_eco_shift
 eco_db          := 12_eco
 
 
-.PHONY: readme-picture bump-sources
+.PHONY: readme-picture bump-sources loop-report
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place ci-flow \
         clock_tree global_route detail_route fill eco_shift eco gds views signoff signoff-slack \
         check-floorplan picture equiv early clean-pnr clean
@@ -127,6 +127,12 @@ check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl
 picture: $(BUILD)/zcmp.png
 $(BUILD)/zcmp.png: $(FINAL_DB) flow/picture.tcl
 	ZCMP_DEF=$(FINAL_DEF) ZCMP_IMAGE=$@ $(call viewer_command,flow/picture.tcl) > $(PNR_DIR)/picture.log 2>&1
+
+# DECISION LOOP PATHS
+loop-report: $(FINAL_DB) flow/loop_paths.tcl
+	ZCMP_BUILD=$(PNR_DIR) ZCMP_SPEF=$(VIEWS_DIR)/zcmp_SS.spef $(call pnr_command,flow/loop_paths.tcl) > $(PNR_DIR)/loop_paths.log 2>&1 \
+	  || { tail -5 $(PNR_DIR)/loop_paths.log; exit 1; }
+	grep -E "^Startpoint|^Endpoint|slack" $(PNR_DIR)/loop_paths.rpt
 
 # DROP ANALYSIS FEED POINTS
 # The parent's bump array as the integration notes give it: 16 um pads, each rail every 50 um,

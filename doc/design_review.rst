@@ -98,8 +98,8 @@ the project.
      - A slot is the eight cycles of one tile's ingest, the three power runs
        share one scene, and idle is held to the budget that the scene's
        interval leaves
-     - ``test=idle``, ``test=quarter``, ``test=workload``. Power-ratio
-       script: open
+     - ``test=idle``, ``test=quarter``, ``test=workload`` and the own power
+       check (``make check-power``) on the routed layout
    * - R10
      - The plan's flop and logic counts together exceeded its placed cell
        count, its die came to 52% utilization on its own figures, and it
@@ -143,7 +143,8 @@ the project.
      - medium
      - The integration notes bound the pin skew, and the constraints add the
        same amount to the setup and hold uncertainty between the clocks
-     - Placed timing at SS. Sign-off at FF: open
+     - Placed timing at SS, and the whole sign-off at SS, TT and FF with
+       the inter-clock uncertainty in the SDC
    * - R15
      - Coefficient latency was not counted. GY of the tile needs the last
        row of a raster-order load, so issue started about 4 cycles after the

@@ -91,3 +91,21 @@ the figure.
      - -
      - -
      - 1.82% worst rail with bump array B
+   * - `signoff-5 <signoff_first.rst>`_
+     - f92e822
+     - whole sign-off, all but record
+     - +31.5
+     - 0
+     - +2.1
+     - -
+     - 0
+     - 43,692 cells, 58.6%
+   * - `power-ratios <power_ratios.rst>`_
+     - 1d7d8bc, d584041
+     - own power check, routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - idle 6.75%, quarter 40.20%

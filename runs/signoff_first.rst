@@ -13,6 +13,7 @@ Run    RTL       Setup SS    Hold FF    Overflow  DRC    Power                 U
 1      note (1)  +32.4 ps    +10.6 ps   1 edge    0      not run (bench)       59.8%
 3      087478e   +26.2 ps    +5.7 ps    16 edges  0      59.2 mW               59.1%
 4      ff4a31e   +43.4 ps    +1.7 ps    7 edges   0      42.0 mW               59.0%
+5      f92e822   +31.5 ps    +2.1 ps    -         0      41.7 mW               58.6%
 =====  ========  ==========  =========  ========  =====  ====================  ===========
 
 (1) Run 1 used the working RTL before the evaluator was committed
@@ -53,6 +54,10 @@ What failed and what followed
   enable, and run 4 read 42.0 mW and VDD 3.30%, VSS 5.10%. The drop gathers
   at the west staging column, 41 um from the nearest assumed VSS bump.
 
-Still open after run 4: ``ir`` (both rails) and ``record``. The FF hold
+Run 5 took the RTL of commit 1d7d8bc (ingest and issue stage still at
+idle) and fed the drop analysis from the bump array of the integration
+notes (run record IR drop). Every check passed but ``record``, and ``ir``
+failed only because its pending rows no longer covered a miss (worst rail
+1.82%). Still open after run 4: ``ir`` (both rails) and ``record``. The FF hold
 margin of +1.7 ps is thin. Utilization is 59.0% against the 54% at which
 the outline is to be fixed.

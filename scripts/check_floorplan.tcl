@@ -68,13 +68,37 @@ foreach net [$block getNets] {
       if {[overlaps [box_of $shape] $keepout]} { lappend inside "grid shape of [$net getName]" }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps [box_of $shape] $keepout]} { lappend inside "wire of [$net getName]" }
+}
+
+# The database gives no shapes of a routed wire here, so the routes are read from the DEF. The
+# keep-out meets the die's north and east edges, so a wire that enters it ends or turns inside it,
+# and its points are enough to find.
+set def_file [open $::env(ZCMP_DEF)]
+set in_nets 0
+set routed_layers {}
+while {[gets $def_file line] >= 0} {
+  if {[string match "NETS *" $line]} { set in_nets 1 ; continue }
+  if {[string match "END NETS*" $line]} { break }
+  if {!$in_nets} { continue }
+  if {[regexp {^\s*-\s+(\S+)} $line -> net_name]} {
+    set point_x ""
+    set point_y ""
+  }
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+    dict incr routed_layers $layer
+  }
+  foreach {match x y} [regexp -all -inline {\(\s*(\*|-?\d+)\s+(\*|-?\d+)} $line] {
+    if {$x ne "*"} { set point_x $x }
+    if {$y ne "*"} { set point_y $y }
+    if {$point_x eq "" || $point_y eq ""} { continue }
+    lassign $keepout kx1 ky1 kx2 ky2
+    if {$point_x > $kx1 && $point_x < $kx2 && $point_y > $ky1 && $point_y < $ky2} {
+      lappend inside "wire of $net_name"
+      break
     }
   }
 }
+close $def_file
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
@@ -121,6 +145,8 @@ set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} { incr unplaced }
   set master [$inst getMaster]
+  # Fill cells only take the space that the utilization counts as free.
+  if {[$master getType] eq "CORE_SPACER"} { continue }
   set size [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $size}] } else { set cell_area [expr {$cell_area + $size}] }
 }
@@ -341,14 +367,8 @@ if {$signal_layers ne $spec_signal_layers} { finding "the flow routes signals on
 if {$supply_layers ne $spec_supply_layers} { finding "the flow puts the top supply on $supply_layers" }
 set top_signal [string range [lindex $spec_signal_layers 1] 1 end]
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [scan [$layer getName] M%d level] == 1 && $level > $top_signal} { incr high_wires }
-  }
+dict for {layer count} $routed_layers {
+  if {[scan $layer M%d level] == 1 && $level > $top_signal} { incr high_wires $count }
 }
 if {$high_wires} { finding "$high_wires signal wire shapes lie above [lindex $spec_signal_layers 1]" }
 foreach supply {VDD VSS} {
