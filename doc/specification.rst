@@ -577,6 +577,15 @@ side, for the pins and the ring of the grid. Note that a utilization taken
 over the whole core, keep-out included, would read about 53% for the same
 layout.
 
+The first routed layouts came out at 36,400 to 37,400 synthesized and
+43,700 to 44,700 placed cells, with 10,510 registers, against the estimate
+above. At RTL freeze the routed area of cells, taps and macros was
+11,008 um2, which set the core at 437 rows by 3,290 sites (117.99 x
+177.66 um) for 54% over the core less the keep-out. The die is 122.31 x
+181.98 um, 1.49:1, and the keep-out 24.46 um on a side, one fifth of the
+die height. The routed layout at freeze reads 53.8% (run record, sign-off
+at RTL freeze).
+
 The bands run west to east in the order of the data flow.
 
 =================  ============================================================

@@ -109,3 +109,21 @@ the figure.
      - -
      - -
      - idle 6.75%, quarter 40.20%
+   * - `signoff-6 <signoff_freeze.rst>`_
+     - 18205db
+     - whole sign-off at RTL freeze, OPEN (record)
+     - +23.1
+     - 0
+     - +3.7
+     - -
+     - 0
+     - 43,849 cells, 53.8%
+   * - `signoff-7 <signoff_freeze.rst>`_
+     - 18205db
+     - whole sign-off, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +3.7
+     - -
+     - 0
+     - 43,849 cells, 53.8%

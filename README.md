@@ -20,32 +20,46 @@ the east edge below the keep-out at the north-east corner.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the runs named
-in `runs/index.rst`, at the commits given. Slacks that touch the SRAM macros
-rest on their typical-only timing views and are estimates.
+The RTL is frozen at commit 18205db, and the outline with it: a core of
+117.99 x 177.66 um in a die of 122.31 x 181.98 um, with a keep-out of
+24.46 um at the north-east corner. After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock 1.0 ns at SS, setup | slack at least 0 | +43.4 ps | signoff-4 | ff4a31e |
-| Hold at FF, functional and shift | slack at least 0 | +1.7 ps | signoff-4 | ff4a31e |
-| Worst tile cycles | at most 12 | 11.97 (split tiles alone 12.00) | `test=workload` | ff4a31e |
-| Ingest tile cycles | at most 8 | 7.94 | `test=workload` | ff4a31e |
-| SLVT share of cells | at most 35% | 5.7% | own check, placed | 1d7d8bc, estimate |
-| Flops behind clock gates | at least 90% | 98.0% | own check | 1d7d8bc |
-| Idle standard-cell power | at most 15% of full | 16.6% | own power runs, placed wires | before 1d7d8bc, estimate |
-| Quarter-load standard-cell power | at most 40% of full | 51.0% | own power runs, placed wires | before 1d7d8bc, estimate |
-| Static IR drop per rail | under 3% | VDD 3.30%, VSS 5.10% | signoff-4 | ff4a31e |
-| Utilization | 54% | 59.0% | signoff-4 | ff4a31e |
-| DRC, LVS, routing | clean | 0 markers beyond stock, LVS passes | signoff-4 | ff4a31e |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (ir, record) | signoff-4 | ff4a31e |
+The whole sign-off of the frozen design ends in **SIGNOFF PASS** (run
+signoff-7, `runs/signoff_freeze.rst`), and the project's own checks pass on
+the same layout (run signoff-6), so the block is signed off against the
+targets below.
 
-What is closed: the function (all testbench runs, gate-level runs, coverage
-and mutants), equivalence, timing at every corner in both modes, clocks,
-electrical rules, DRC, LVS, routing and the grid. What is open: the static
-IR drop, the idle and quarter-load power ratios, the utilization at which
-the outline is fixed, and the runs at 8 and 32 lanes (the evaluator
-elaborates only at 16). `signoff/pending` lists each open sign-off item with
-its figure.
+The figures below come from run signoff-6 (`runs/signoff_freeze.rst`), a
+`make signoff` from a clean build at commit 18205db, unless the row says
+otherwise. Slacks, power and drop that touch the SRAM macros rest on their
+typical-only views and are estimates.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock 1.0 ns at SS, setup | slack at least 0 | +23.1 ps |
+| Hold at FF, functional and shift mode | slack at least 0 | +3.7 ps |
+| Worst tile cycles (`test=workload`) | at most 12 | 11.97; compressed split tiles alone 12.00 |
+| Ingest tile cycles (`test=workload`) | at most 8 | 7.94 |
+| SLVT share of cells (own check) | at most 35% | 10.8% |
+| Flops behind clock gates (own check) | at least 90% | 99.0% |
+| Idle standard-cell power (own check) | at most 15% of full load | 5.2% |
+| Quarter-load standard-cell power (own check) | at most 40% of full load | 39.3% |
+| Static IR drop per rail | under 3% | 1.86% on the worse rail |
+| Utilization (floorplan check, routed) | 54% | 53.8% |
+| DRC, LVS, routing, antenna | clean | 0 markers beyond stock, LVS passes, antenna has no rules in the kit |
+
+What is closed: the function (all testbench runs on the RTL and both
+netlists, coverage and mutants), equivalence, timing in both modes at SS,
+TT and FF, clocks, electrical rules, the grid and drop, DRC, LVS, routing,
+and the project's own checks (Vt share, gating, scan shift through every
+chain, power ratios, floorplan rules, four-state reset). What is open:
+
+- `LANES` other than 16 does not elaborate, so the short runs at 8 and 32
+  lanes that the design review asks for do not exist, and the 8 and 32 lane
+  cell counts in `runs/synthesis_16.rst` are estimates.
+- The quarter-load share has 0.7 points of margin and the FF hold 3.7 ps.
+- No sign-off item is pending, so there is no `signoff/pending`.
 
 ## Using the repository
 
@@ -60,11 +74,17 @@ minutes.
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
 | `make detail_place` | floorplan, power grid, scan swap, global placement, chain stitching and detailed placement, one saved database a stage in `build/pnr/` |
+| `make eco` | clock tree, global and detailed routing, fill and both ECO stages, ending at `build/pnr/12_eco.odb` |
+| `make gds views` | the GDS and the hand-off views in `build/views/`: LEF with the keep-out left open, Liberty and SPEF for SS, TT and FF, netlist, SDC |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks |
+| `make own-checks` | Vt share, gated flops, scan shift through every chain, and the idle and quarter-load power ratios |
+| `make loop-report` | the two halves of the evaluator's decision loop at SS |
 | `make ci-flow` | the flow through stitching, then equivalence of its netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan rules on the placed design |
 | `make reset-check` | the four-state reset check |
 | `make bench-sim` | every testbench run in the simulator |
-| `make picture` | the layout picture |
+| `make picture`, `make readme-picture` | the layout pictures |
+| `make bump-sources` | the drop analysis's feed points from the routed grid and the parent's bump array |
 
 The project needs the sign-off command `signoff` and the installed tools; the
 tools that run each step, their versions and their options are in
@@ -79,7 +99,7 @@ tools that run each step, their versions and their options are in
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the layout flow, one Tcl script a stage, and its settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, generated feed points of the drop analysis, and the pending list while anything is open |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names a particular tool |
