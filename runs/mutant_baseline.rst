@@ -50,3 +50,14 @@ equivalent and replaced. The other three survivors remain:
   changes nothing at the ports. The power runs are the check that sees them.
 
 Coverage reached the bars on the same run (lines and branches over 90%).
+
+After the issue stage got its own clock gate (commit 18205db) the draw
+changed: the survivor at the ingest gate's test enable was redrawn away, and
+a new one appeared in ``zcmp_issue.sv``, ``reset_logic`` stuck at 0 in the
+issue gate's enable. The gate then opens during a reset only if the schedule
+state looks busy or a tile is offered. When neither holds, every register
+behind the gate already holds a value that a new tile overwrites before use,
+so the ports cannot show it. The four-state reset check was run with this
+mutant applied by hand and passed too, so no test of the project sees it,
+and it stays listed here. Landing run at commit 519891f: 3 survivors,
+bars met.
