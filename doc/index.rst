@@ -6,8 +6,8 @@ per render back end. Its documents are:
 
 - ZCMP specification: the design, its algorithm and formats, schedule,
   memories, clocks, resets, power measurement and floorplan.
-- ZCMP interface: what is seen at every port and register, from which the
-  block is verified.
+- ZCMP interface: what is seen at every port and register, the reference
+  that the testbench checks against.
 - ZCMP integration notes: what the parent must provide and the views it
   receives.
 - Design review: the faults found in the plan, their fixes and the tests

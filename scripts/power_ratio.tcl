@@ -143,6 +143,13 @@ proc power_of_run {run vcd} {
   }
 
   sta::with_output_to_variable report { report_power -digits 6 }
+
+  # Each run's whole report is kept beside its activity, as one of the hand-off power reports.
+  set report_file [open $::run_dir/${run}_power.rpt w]
+  puts $report_file "Power of run $run at TT, window [join [dict get $::windows $run] { to }] ns"
+  puts $report_file $report
+  close $report_file
+
   set rows [dict create]
   foreach group {Sequential Combinational Clock Macro Pad Total} {
     if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $report -> internal switching leakage total] ||

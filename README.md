@@ -77,7 +77,7 @@ minutes.
 | `make eco` | clock tree, global and detailed routing, fill and both ECO stages, ending at `build/pnr/12_eco.odb` |
 | `make gds views` | the GDS and the hand-off views in `build/views/`: LEF with the keep-out left open, Liberty and SPEF for SS, TT and FF, netlist, SDC |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks |
-| `make own-checks` | Vt share, gated flops, scan shift through every chain, and the idle and quarter-load power ratios |
+| `make own-checks` | Vt share, gated flops, scan shift through every chain, and the idle and quarter-load power ratios; `make check-power` leaves the three power reports in `build/checks/power/` (idle, quarter and workload `_power.rpt`) |
 | `make loop-report` | the two halves of the evaluator's decision loop at SS |
 | `make ci-flow` | the flow through stitching, then equivalence of its netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan rules on the placed design |
