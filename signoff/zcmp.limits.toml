@@ -74,3 +74,12 @@ max = 12.0
 [[goal]]
 figure = "bench_ingest_tile_cycles"
 max = 8.0
+
+[[goal]]
+figure = "bench_split_tile_cycles"
+max = 12.0                     # compressed, fully split tiles alone: the worst case
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 22260                    # 181.98 x 122.31 um at 54% utilization, fixed at RTL freeze
