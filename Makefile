@@ -177,3 +177,4 @@ signoff-slack: $(FINAL_DB)
 include tools/equiv.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include tools/gate_checks.mk

@@ -427,8 +427,9 @@ synchronously. The synchronizer flops are the only unscanned flops, and
   is inside the block before its reset and is dropped with it.
 - One register later, ``reset_logic`` resets all other logic. Readys rise
   only after ``reset_logic`` has been released.
-- Every clock-gate enable is forced open while ``reset_logic`` of its domain
-  is active, at both gate levels, so that gated registers see the reset.
+- Every clock gate of a register group is forced open while ``reset_logic``
+  of its domain is active, at both gate levels, so that gated registers see
+  the reset. The SRAM port gates are not, because the SRAMs take no reset.
 - Control registers (valid bits, pointers, state and counters) take the
   reset. Datapath registers and the SRAMs may hold any value, because
   nothing reads them while their valid bits are clear.
