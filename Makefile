@@ -30,7 +30,7 @@ eco_shift_db    := 11_eco_shift
 eco_db          := 12_eco
 
 
-.PHONY: readme-picture bump-sources loop-report
+.PHONY: readme-picture bump-sources loop-report ir-positions
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place ci-flow \
         clock_tree global_route detail_route fill eco_shift eco gds views signoff signoff-slack \
         check-floorplan picture equiv early clean-pnr clean
@@ -140,6 +140,12 @@ loop-report: $(FINAL_DB) flow/loop_paths.tcl
 BUMP_ARRAY := 50 16 25 25 0 0
 bump-sources: $(FINAL_DB) flow/bump_sources.py
 	python3 flow/bump_sources.py $(FINAL_DEF) signoff/zcmp.bumps.toml $(BUMP_ARRAY)
+
+# The drop at every offset of the parent's bump array across one pitch, in 12.5 um steps.
+IR_JOBS  ?= 4
+IR_CORES ?= 3
+ir-positions: $(FINAL_DB) flow/ir_positions.py flow/bump_sources.py
+	python3 flow/ir_positions.py $(FINAL_DEF) $(BUILD)/ir_positions 50 16 12.5 $(IR_JOBS) $(IR_CORES) $(IR_CASES)
 
 # The README's picture is committed, so it is drawn small from the routed layout.
 readme-picture: $(FINAL_DB) flow/picture.tcl

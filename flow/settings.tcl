@@ -54,8 +54,8 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}   ;# width, spacing, pitch, offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 4.0}   ;# joins the horizontal M6 and M8 straps
-set m8_strap {1.6 1.6 10.8 2.0}
-set m9_strap {1.6 1.6 10.8 2.0}
+set m8_strap {2.0 1.0 6.0 2.0}   ;# widest M8 and M9 that the kit allows, at its wide-metal spacing
+set m9_strap {2.0 1.0 6.0 2.0}
 set cut_pitch_m6_m7 {0.08 0.08}
 set cut_pitch_m8_m9 {0.114 0.114}
 
