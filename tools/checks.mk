@@ -97,9 +97,13 @@ POWER_DIR   = $(CHECKS_DIR)/power
 power_sim   = $(SIM) sim --threads $(CHECK_THREADS) --top zcmp_tb -v $(CHECK_CELLS) $(CHECK_GATE_MODELS) $(CHECK_MACRO_MODELS) \
               $(POWER_STAGE).v tb/zcmp_tb.sv tb/zcmp_power_dump.sv +period_ns=1 +seed=1
 
-power-runs: $(call flow_db,$(POWER_STAGE).def) $(CHECK_CELLS) tb/zcmp_tb.sv tb/zcmp_power_dump.sv
+# The runs leave a stamp named after their stage, so the views and the own checks share them.
+POWER_STAMP = $(POWER_DIR)/$(notdir $(POWER_STAGE)).runs
+power-runs: $(POWER_STAMP)
+
+$(POWER_STAMP): $(call flow_db,$(POWER_STAGE).def) $(CHECK_CELLS) tb/zcmp_tb.sv tb/zcmp_power_dump.sv
 	@mkdir -p $(POWER_DIR)
-	@rm -f $(POWER_DIR)/*.vcd $(POWER_DIR)/*.log
+	@rm -f $(POWER_DIR)/*.vcd $(POWER_DIR)/*.log $(POWER_DIR)/*.runs
 	@echo "power runs of $(POWER_STAGE).v in $(SIM)"
 	@for run in $(POWER_RUNS); do \
 	  log=$(POWER_DIR)/$$run.log; \
@@ -114,6 +118,7 @@ power-runs: $(call flow_db,$(POWER_STAGE).def) $(CHECK_CELLS) tb/zcmp_tb.sv tb/z
 	  grep -q '^POWER DUMP ' $(POWER_DIR)/$${run}_dump.log || { echo "$$run: no activity was dumped"; exit 1; }; \
 	  echo "$$run: window $$from to $$to ns, $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
 	done
+	@touch $@
 
 check-power: power-runs $(POWER_SPEF) scripts/power_ratio.tcl
 	$(call openroad_check,ZCMP_DEF=$(POWER_STAGE).def ZCMP_POWER_DIR=$(POWER_DIR) ZCMP_SPEF=$(POWER_SPEF),scripts/power_ratio.tcl,power_ratio,POWER CHECK PASSED.*)
