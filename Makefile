@@ -90,29 +90,84 @@ $(GDS): $(FINAL_DB) flow/merge_gds.py
 # HAND-OFF VIEWS
 VIEWS_DIR    := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
-VIEW_FILES   := $(GDS) $(VIEWS_DIR)/zcmp.lef $(VIEWS_DIR)/zcmp.v $(VIEWS_DIR)/zcmp.sdc \
+VIEW_MODES   := func shift
+VIEW_FILES   := $(VIEWS_DIR)/zcmp.gds $(VIEWS_DIR)/zcmp.lef \
+                $(VIEWS_DIR)/zcmp.v $(VIEWS_DIR)/zcmp_physical.v $(VIEWS_DIR)/zcmp_synth.v \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/zcmp_$(mode).sdc) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/zcmp_$(corner).lib $(VIEWS_DIR)/zcmp_$(corner).spef)
 
-views: $(VIEW_FILES)
+.PHONY: view-power check-handoff-sdc
+views: $(VIEW_FILES) view-power
 
-# The timing views are written against the functional constraints without the input driving cell.
-$(VIEWS_DIR)/sdc/zcmp_func.sdc: constraints/zcmp_func.sdc constraints/zcmp_ports.tcl
+$(VIEWS_DIR)/zcmp.gds: $(GDS)
 	@mkdir -p $(@D)
-	cp constraints/zcmp_func.sdc $@
-	sed '/^set_driving_cell/d' constraints/zcmp_ports.tcl > $(@D)/zcmp_ports.tcl
-	! grep -q set_driving_cell $(@D)/zcmp_ports.tcl
+	cp $< $@
 
-$(VIEWS_DIR)/zcmp.lef $(VIEWS_DIR)/zcmp.v $(VIEWS_DIR)/zcmp.sdc &: $(FINAL_DB) flow/abstract.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/zcmp_synth.v: $(NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/zcmp.lef $(VIEWS_DIR)/zcmp.v $(VIEWS_DIR)/zcmp_physical.v &: $(FINAL_DB) flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_DIR)
 	ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) $(call pnr_command,flow/abstract.tcl) > $(VIEWS_DIR)/abstract.log 2>&1 \
-	  || { grep -E "ERROR|Error" $(VIEWS_DIR)/abstract.log | head -20; exit 1; }
+	  || { grep -E "ERROR|Error" -A 20 $(VIEWS_DIR)/abstract.log | head -20; exit 1; }
+	@grep -E "^(M8|M9|pins by edge|the abstract)" $(VIEWS_DIR)/abstract.log
+
+# Each mode's constraints with the helper's reference pins resolved on the routed layout. The
+# result is plain SDC for the parent, so nothing in it may still read a file.
+$(VIEWS_DIR)/zcmp_%.sdc: constraints/zcmp_%.sdc constraints/zcmp_ports.tcl $(FINAL_DB) flow/handoff_sdc.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) ZCMP_MODE=$* $(call pnr_command,flow/handoff_sdc.tcl) > $(VIEWS_DIR)/handoff_$*.log 2>&1 \
+	  || { grep -E "ERROR|Error" -A 5 $(VIEWS_DIR)/handoff_$*.log | head -20; rm -f $@; exit 1; }
+	@grep -E "counts from|left out" $(VIEWS_DIR)/handoff_$*.log
+	@if grep -n -e '/opt/' -e 'source' $@; then echo "$@ still reads a file"; rm -f $@; exit 1; fi
+
+# The timing views are written against the functional hand-off SDC without the input driving cell.
+$(VIEWS_DIR)/sdc/zcmp_func.sdc: $(VIEWS_DIR)/zcmp_func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+# The power reports come from check-power on the routed stage. check-power takes the last stage
+# that exists when make starts, which after a clean build is an earlier one, so it runs in a
+# make of its own with the stage named.
+view-power: $(FINAL_DB) $(VIEWS_DIR)/zcmp_TT.spef
+	$(MAKE) --no-print-directory check-power POWER_STAGE=$(basename $(FINAL_DB))
+	@mkdir -p $(VIEWS_DIR)/power
+	cp $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)_power.rpt) $(VIEWS_DIR)/power/
 
 define corner_views
-$(VIEWS_DIR)/zcmp_$(1).lib $(VIEWS_DIR)/zcmp_$(1).spef &: $(FINAL_DB) flow/timing_views.tcl flow/settings.tcl $(VIEWS_DIR)/sdc/zcmp_func.sdc
+$(VIEWS_DIR)/zcmp_$(1).lib $(VIEWS_DIR)/zcmp_$(1).spef &: $(FINAL_DB) flow/timing_views.tcl $(FLOW_COMMON) $(VIEWS_DIR)/sdc/zcmp_func.sdc
 	ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) ZCMP_CORNER=$(1) $$(call pnr_command,flow/timing_views.tcl) > $(VIEWS_DIR)/timing_$(1).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(VIEWS_DIR)/timing_$(1).log | head -20; exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+# The routed netlist is timed with its SPEF at SS, TT and FF, once with the block's own
+# constraints and once with the hand-off SDC of the same mode, and every figure must agree.
+HANDOFF_SDC_DIR   ?= $(VIEWS_DIR)
+HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff_sdc
+check-handoff-sdc: $(foreach mode,$(VIEW_MODES),$(HANDOFF_SDC_DIR)/zcmp_$(mode).sdc) $(VIEWS_DIR)/zcmp.v \
+                   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/zcmp_$(corner).spef) \
+                   scripts/check_handoff_sdc.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/*
+	@for mode in $(VIEW_MODES); do \
+	  handoff=$(HANDOFF_SDC_DIR)/zcmp_$$mode.sdc; \
+	  if grep -n -e '/opt/' -e 'source' $$handoff; then echo "HANDOFF SDC CHECK FAILED: $$handoff reads a file"; exit 1; fi; \
+	  for side in own handoff; do \
+	    sdc=$$([ $$side = own ] && echo constraints/zcmp_$$mode.sdc || echo $$handoff); \
+	    run=$(HANDOFF_CHECK_DIR)/$${side}_$$mode; \
+	    ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) ZCMP_NETLIST=$(VIEWS_DIR)/zcmp.v ZCMP_SDC=$$sdc ZCMP_REPORT=$$run.rpt \
+	      $(call pnr_command,scripts/check_handoff_sdc.tcl) > $$run.log 2>&1 \
+	      || { grep -E "ERROR|Error" -A 5 $$run.log | head -20; echo "HANDOFF SDC CHECK FAILED: $$sdc does not time"; exit 1; }; \
+	    grep -E '^HANDOFF SDC FIGURES [1-9]' $$run.log || { echo "HANDOFF SDC CHECK FAILED: $$run.log gives no figures"; exit 1; }; \
+	  done; \
+	  diff $(HANDOFF_CHECK_DIR)/own_$$mode.rpt $(HANDOFF_CHECK_DIR)/handoff_$$mode.rpt > $(HANDOFF_CHECK_DIR)/difference_$$mode.txt \
+	    || { head -20 $(HANDOFF_CHECK_DIR)/difference_$$mode.txt; \
+	         echo "HANDOFF SDC CHECK FAILED: $$(grep -c '^<' $(HANDOFF_CHECK_DIR)/difference_$$mode.txt) lines of $$mode differ"; exit 1; }; \
+	done
+	@echo "HANDOFF SDC CHECK PASSED: the hand-off SDC of $(VIEW_MODES) times as the block's own constraints do"
 
 # CI FLOW
 # Synthesis through the stitched first placement, then equivalence of its netlist.

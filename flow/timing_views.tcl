@@ -1,6 +1,5 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
-set build_dir $::env(ZCMP_BUILD)
 set views_dir $::env(ZCMP_VIEWS)
 set corner $::env(ZCMP_CORNER)
 
@@ -18,15 +17,15 @@ foreach vt $vt_flavours {
   }
 }
 foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
-set_thread_count $threads
+# The three corners may run side by side, so each session takes four threads.
+set_thread_count 4
 
 # DESIGN
-# The constraints are the functional ones without the input driving cell, which the
-# timing model would otherwise count into every arc from a port.
+# The constraints are the functional hand-off SDC, with its reference pins resolved over all
+# three corners, less the input driving cell, which the timing model would otherwise count
+# into every arc from a port.
 read_db $build_dir/12_eco.odb
-set ::clock_tree_built 1
-set ::zcmp_scan_free 0
-source $views_dir/sdc/zcmp_func.sdc
+read_constraints $views_dir/sdc/zcmp_func.sdc
 
 # PARASITICS
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
