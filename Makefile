@@ -190,9 +190,10 @@ loop-report: $(FINAL_DB) flow/loop_paths.tcl
 	grep -E "^Startpoint|^Endpoint|slack" $(PNR_DIR)/loop_paths.rpt
 
 # DROP ANALYSIS FEED POINTS
-# The parent's bump array as the integration notes give it: 16 um pads, each rail every 50 um,
-# VDD pads centred at (25, 25) and VSS pads at (0, 0) from the die's lower left corner.
-BUMP_ARRAY := 50 16 25 25 0 0
+# The parent's bump arrays at the worst offset that make ir-positions found for each rail:
+# 16 um pads, each rail every 50 um, VDD pads centred at (37.5, 25) and VSS pads at
+# (37.5, 37.5) from the die's lower left corner.
+BUMP_ARRAY := 50 16 37.5 25 37.5 37.5
 bump-sources: $(FINAL_DB) flow/bump_sources.py
 	python3 flow/bump_sources.py $(FINAL_DEF) signoff/zcmp.bumps.toml $(BUMP_ARRAY)
 

@@ -4,8 +4,9 @@ Design review
 Before design work the plan was checked against the requirements by working
 concrete cases through it. Each finding below came with a failing case, and
 the plan was changed for every one of them. Rows R11 to R15 come from a
-second reading of the changed plan. A test or run marked open is not yet in
-the project.
+second reading of the changed plan, and rows R16 to R19 from a reading of
+the first signed-off layout as the parent would receive it. A test or run
+marked open is not yet in the project.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,41 @@ the project.
        before the load ends
      - ``test=workload``, whose split set is a sustained run of compressed
        fully split tiles only (``split_tile_cycles``)
+   * - R16
+     - The drop passed at 1.86% only with the VSS pads centred on the die's
+       corner. The four copies of the block sit at different positions under
+       the parent's bumps, and with a rail's pad column 31 um from the west
+       staging column the drop read 2.90% (VDD) and 2.85% (VSS)
+     - high
+     - M8 and M9 straps at the kit's widest metal, 2.0 um on a 6.0 um pitch,
+       and the sign-off fed at the worst position of each rail. The
+       integration notes ask the parent only for the pad size and pitch
+     - ``make ir-positions`` over 16 positions (worst 1.48% and 1.61%), and
+       the sign-off's drop check at the worst position
+   * - R17
+     - With ``pipe_active`` stuck at 1 in the output stage gate's enable,
+       the gate passes every edge of an idle block, and no run of the
+       testbench shows it at the ports
+     - low
+     - No RTL change. An own gate-activity check counts the edges of the
+       output, issue, packer and lane-group gates under load, over 512 idle
+       cycles and during a core reset at idle, and allows none while idle
+     - ``make gate-check``, ``make gate-check-netlists``, ``make
+       gate-check-mutants`` (idle 512 of 512 on the mutant)
+   * - R18
+     - With ``reset_logic`` stuck at 0 in the issue gate's enable, a core
+       reset at idle passes no edge to the schedule state. The testbench and
+       the four-state reset check both pass
+     - medium
+     - No RTL change. The gate check requires each probed gate to pass every
+       edge of the logic reset
+     - ``make gate-check-mutants`` (reset 0 of 31 on the mutant)
+   * - R19
+     - With counter 0's ``clear_pending`` resetting to 1, a logic reset of a
+       single cycle keeps the original's count and clears the mutant's. No
+       test at the ports can give such a reset within the minimum length
+     - low
+     - No RTL change. Two proofs show that with the 16-cycle minimum reset
+       and ``test_mode`` at 0 the logic reset never lasts one cycle, and
+       that the counters then equal their mutant
+     - ``make proof-clear-pending``, ``make proof-clear-pending-bad``

@@ -36,9 +36,11 @@ Resets
 released at any time, without regard to the clocks. Each is synchronized
 inside the block in its own domain.
 
-- Each reset must be held for its minimum length with both clocks running
-  (ZCMP specification, Resets). At power-up both resets must be asserted
-  while both clocks run.
+- Each reset must be held for at least 16 cycles of its own clock (16
+  ``clk`` cycles for ``rst_n``, 16 ``s_axil_aclk`` cycles for
+  ``s_axil_aresetn``) with both clocks running (ZCMP specification,
+  Minimum lengths). At power-up both resets must be asserted while both
+  clocks run.
 - The memory writer that takes ``m_axis_data`` and ``m_axis_meta`` must be
   reset with ``rst_n``, or flushed when ``rst_n`` is asserted. After
   ``rst_n`` both streams restart at a tile boundary with sequence number 0,
@@ -108,26 +110,26 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Edge length
+     - Layer and extent
    * - West
      - ``s_axis_tile_*``
      - 195
-     - full height
+     - M6, full height
    * - East
      - ``m_axis_data_*``, ``m_axis_meta_*``
      - 293
-     - below the keep-out
+     - M6, below the keep-out
    * - South
      - ``s_axil_*``, with ``s_axil_aclk`` and ``s_axil_aresetn``
      - 108
-     - full width
+     - M5, full width
    * - North
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 20
-     - west of the keep-out
+     - M5, west of the keep-out
 
-Pin layers and positions are in the LEF.
+Pin positions are in the LEF. The die is 181.98 um wide and 122.31 um high.
 
 Keep-out
 --------
@@ -136,39 +138,44 @@ A square keep-out at the north-east corner is left for the parent's process
 and thermal monitor (ZCMP specification, Floorplan). The block has no cell,
 wire, via or grid in it on any layer, and the LEF has no obstruction there, so
 the parent can place the monitor and route to it from the north and east.
-Everywhere else the block uses M1 to M9.
+Everywhere else the LEF closes M1 to M7 over the whole core and covers the
+grid straps on M8 and M9. The narrow gaps left between the straps are 5% of
+the core on M8 and 1% on M9.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are straps on M9, the top layer of the
-block's grid (ZCMP specification, Floorplan).
+block's grid (ZCMP specification, Floorplan). M9 straps run north to south
+and M8 straps east to west, each 2.0 um wide on a 6.0 um pitch for the pair.
 
 The static IR drop inside the block must stay under 3% of the supply per
-rail, measured from its M9 pins. The grid analysis feeds those pins from the
-parent's bumps, 16 um pads at 50 um pitch for each rail, and adds 1.5 mW for
-each of the seven SRAMs to their own figures. The parent must place its bump
-array on the block as the analysis assumes:
+rail, measured from its M9 pins. The parent feeds those pins from its bumps,
+and the block needs only these from it:
 
-============  ======================================  =========================
-Rail          Pad centres, from the die's lower left  Pitch
-============  ======================================  =========================
-``VDD``       (25 + 50i, 25 + 50j) um                 50 um in x and y
-``VSS``       (50i, 50j) um                           50 um in x and y
-============  ======================================  =========================
+- 16 um pads for each rail, at 50 um pitch in x and y.
+- Any position of the two arrays on the block.
 
-Every M9 strap of a rail that lies under one of its pads is fed along the
-pad's 16 um. We chose the VSS array to start at the die's corner because the
-staging column on the west edge draws the most current. Two other
-alignments were tried (run records, IR drop), and one of them read 2.68%,
-so a parent that moves the array must run the drop analysis again. Drops in
-a hierarchy add, so the block's 3% is its own share. The parent's drop from its bumps to these pins comes on top, and the
-parent must keep that drop within what the chip's budget leaves after the
-block's share.
+Each rail's drop depends only on its own pads, so we ran the analysis with
+each array at every offset across one pitch in 12.5 um steps (run records,
+IR drop at every bump position). Every M9 strap of a rail that lies under
+one of its pads is fed along the pad's 16 um. The worst case was 1.48% on
+VDD, with its pads centred at (37.5 + 50i, 25 + 50j) um from the die's lower
+left corner, and 1.61% on VSS, with its pads at (37.5 + 50i, 37.5 + 50j) um.
+In both the west staging column lies 31 um from the nearest pad of its rail.
+The sign-off's own drop check is fed at these two worst positions.
+
+The analysis counts each of the seven SRAMs at the power of its typical-only
+view plus 1.5 mW, which is more than the 1.5 mW each that ZCMP specification
+asks, so the drop figures are pessimistic. They rest on the SRAM views and
+are estimates. Drops in a hierarchy add, so the block's 3% is its own share.
+The parent's drop from its bumps to these pins comes on top, and the parent
+must keep that drop within what the chip's budget leaves after the block's
+share.
 
 The three power reports (idle, quarter load and sustained) are figures at
-TT with extracted parasitics, and rest on the SRAMs' typical-only views, so
-they are estimates.
+TT with extracted parasitics, from the testbench's runs on the routed
+netlist. They rest on the SRAMs' typical-only views, so they are estimates.
 
 Scan
 ----
@@ -189,28 +196,77 @@ chains. Use the netlist for any test of them.
 Hand-off views
 --------------
 
+``make views`` writes every view into ``build/views/`` from the routed database
+(``12_eco``). ``make check-handoff-sdc`` times the routed netlist with its SPEF at
+SS, TT and FF, once with the block's own constraints and once with the
+hand-off SDC of each mode, and fails unless every worst slack and every port's
+worst setup and hold slack agree.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - The routed and merged layout
-   * - LEF
-     - Abstract with pins, obstructions and the open keep-out
-   * - Liberty
-     - Timing at SS, TT and FF, made from the routed block. Figures through
-       the SRAMs are estimates, from their typical-only views with a 10%
-       derate
-   * - Netlist
-     - The routed Verilog netlist with scan chains stitched
-   * - SPEF
+   * - ``zcmp.gds``
+     - The merged layout with fill. The SRAMs are empty cells, because the kit
+       has no layout for them
+   * - ``zcmp.lef``
+     - Abstract with each pin on its edge and layer, obstructions over the whole
+       core on M1 to M7 and over the grid straps on M8 and M9, and no shape in
+       the keep-out on any layer
+   * - ``zcmp_SS.lib``, ``zcmp_TT.lib``, ``zcmp_FF.lib``
+     - Timing models, one a corner
+   * - ``zcmp.v``
+     - Routed netlist with scan chains, without fill and tap cells
+   * - ``zcmp_physical.v``
+     - Routed netlist with fill and tap cells
+   * - ``zcmp_synth.v``
+     - Synthesized netlist, before scan insertion
+   * - ``zcmp_func.sdc``, ``zcmp_shift.sdc``
+     - Constraints of each mode as plain SDC
+   * - ``zcmp_SS.spef``, ``zcmp_TT.spef``, ``zcmp_FF.spef``
      - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints for ``func`` and ``shift``
-   * - Power reports
-     - Idle, quarter load and sustained
+   * - ``power/idle_power.rpt``, ``power/quarter_power.rpt``,
+       ``power/workload_power.rpt``
+     - Power at TT with extracted parasitics
 
-The Makefile builds every view from the routed database. Whether the
-database has signed off is stated in the README.
+Each Liberty is written in a session of its own corner from the functional
+hand-off SDC without its driving cell, so it reflects ``func`` mode with
+``scan_en`` and ``test_mode`` at 0 and lets the parent's own drivers apply.
+There is no model of shift mode. ``scan_en`` and ``test_mode`` have no arcs,
+and neither have the AXI4-Lite inputs that the logic does not use or its
+constant response bits. The models keep clock-to-output arcs to
+``scan_out``, which the functional constraints leave untimed, so the parent
+should set a false path to them in functional mode. Arcs that pass an SRAM
+rest on its typical-only view with a 10% derate at every corner, so they are
+estimates.
+
+The clock pins carry the block's insertion delay as clock tree path arcs.
+The parent's tree must deliver ``clk`` to the block that much ahead of its
+own registers that talk to the block, or hold fails at the block's inputs.
+
+The hand-off SDC holds every clock, uncertainty, driver, load, derate, case
+setting, port budget and exception of the block's own constraints, with their
+comments, and ``constraints/zcmp_ports.tcl`` written inline. Port budgets
+count from the mean clock arrival at the block's registers. The flow resolves
+that on the routed layout with SS, TT and FF loaded, and writes it as a
+``-reference_pin`` on the register nearest the mean at all three corners. A
+flat parent prefixes that pin with the block's instance path. Both clocks are
+propagated. Times are in ps and loads in fF.
+
+The sign-off resolves the reference register at each corner alone, so in
+OpenSTA the port slacks of the hand-off SDC can differ from those of the
+block's own constraints by about 2 ps at SS. Paths inside the block are the
+same.
+
+What rests on estimates
+-----------------------
+
+- Every figure that touches an SRAM (its timing arcs, the block's power and
+  the drop) rests on the SRAMs' typical-only views.
+- The block elaborates at ``LANES`` = 16 only. The cell counts for 8 and 32
+  lanes in the run records are estimates.
+
+The README states whether the layout of these views has signed off, with its
+run and commit.
