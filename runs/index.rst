@@ -127,3 +127,57 @@ the figure.
      - -
      - 0
      - 43,849 cells, 53.8%
+   * - `mutant-tests <mutant_tests.rst>`_
+     - d29abfc (RTL of 18205db)
+     - gate-activity check and proofs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - two gate mutants caught, counter-clear proved
+   * - `ir-positions-1 <ir_positions.rst>`_
+     - d29abfc
+     - power and drop at 16 bump positions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - worst 2.90% VDD, 2.85% VSS
+   * - `ir-positions-2 <ir_positions.rst>`_
+     - 5fbbc30
+     - power and drop at 16 bump positions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - worst 1.48% VDD, 1.61% VSS
+   * - `signoff-8 <release_1_0.rst>`_
+     - 0af6a4a
+     - make signoff from a fresh clone, SIGNOFF PASS
+     - +28.8
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 43,707 cells, 51.6%
+   * - `signoff-9 <release_1_0.rst>`_
+     - 0af6a4a
+     - whole sign-off with --record, SIGNOFF PASS
+     - +28.8
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 43,707 cells, 51.6%
+   * - `release-1 <release_1_0.rst>`_
+     - 0af6a4a with the figures of signoff-9
+     - whole sign-off with --release
+     - +28.8
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 43,707 cells, 51.6%

@@ -20,71 +20,113 @@ the east edge below the keep-out at the north-east corner.
 
 ## Status
 
-The RTL is frozen at commit 18205db, and the outline with it: a core of
-117.99 x 177.66 um in a die of 122.31 x 181.98 um, with a keep-out of
-24.46 um at the north-east corner. After freeze an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit 18205db, and the outline with it: a die
+181.98 um wide and 122.31 um high (22,258 um2), with rows 167.29 um wide and
+117.99 um high and a keep-out of 24.46 um at the north-east corner. After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
-The whole sign-off of the frozen design ends in **SIGNOFF PASS** (run
-signoff-7, `runs/signoff_freeze.rst`), and the project's own checks pass on
-the same layout (run signoff-6), so the block is signed off against the
-targets below.
-
-The figures below come from run signoff-6 (`runs/signoff_freeze.rst`), a
-`make signoff` from a clean build at commit 18205db, unless the row says
-otherwise. Slacks, power and drop that touch the SRAM macros rest on their
-typical-only views and are estimates.
+The figures below come from run signoff-8 (`runs/release_1_0.rst`), a
+`make signoff` from a fresh clone with an empty build folder at commit
+0af6a4a, which ended in **SIGNOFF PASS** with every own check passing. Run
+signoff-9 recorded the same layout's figures in `runs/signoff.csv`, and
+release-1 passed the release bars (see Release 1.0). Slacks, power and drop
+that touch the SRAM macros rest on their typical-only views and are
+estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock 1.0 ns at SS, setup | slack at least 0 | +23.1 ps |
-| Hold at FF, functional and shift mode | slack at least 0 | +3.7 ps |
-| Worst tile cycles (`test=workload`) | at most 12 | 11.97; compressed split tiles alone 12.00 |
+| Core clock 1.0 ns at SS, setup | slack at least 0 | +28.8 ps |
+| Hold at FF, functional and shift mode | slack at least 0 | +6.4 ps |
+| Worst tile cycles (`test=workload`) | at most 12 | 11.97 |
+| Compressed fully split tiles alone (`test=workload`) | at most 12 | 12.00 |
 | Ingest tile cycles (`test=workload`) | at most 8 | 7.94 |
-| SLVT share of cells (own check) | at most 35% | 10.8% |
+| Die area | at most 22,260 um2 | 22,258 um2 |
+| SLVT share of cells (own check) | at most 35% | 7.5% |
 | Flops behind clock gates (own check) | at least 90% | 99.0% |
-| Idle standard-cell power (own check) | at most 15% of full load | 5.2% |
-| Quarter-load standard-cell power (own check) | at most 40% of full load | 39.3% |
-| Static IR drop per rail | under 3% | 1.86% on the worse rail |
-| Utilization (floorplan check, routed) | 54% | 53.8% |
+| Idle standard-cell power (own check) | at most 15% of full load | 4.4% |
+| Quarter-load standard-cell power (own check) | at most 40% of full load | 38.8% |
+| Static IR drop per rail, worst bump position | under 3% | 1.48% VDD, 1.61% VSS |
+| Utilization (floorplan check, routed) | 54% +- 4 | 51.6% |
 | DRC, LVS, routing, antenna | clean | 0 markers beyond stock, LVS passes, antenna has no rules in the kit |
+
+Power at the workload is 41.6 mW, of which the SRAMs draw 27.2 mW (an
+estimate). The drop is taken with the parent's bump arrays at the worst of
+16 positions for each rail (`runs/ir_positions.rst`), so it holds wherever
+the parent puts them.
 
 What is closed: the function (all testbench runs on the RTL and both
 netlists, coverage and mutants), equivalence, timing in both modes at SS,
-TT and FF, clocks, electrical rules, the grid and drop, DRC, LVS, routing,
-and the project's own checks (Vt share, gating, scan shift through every
-chain, power ratios, floorplan rules, four-state reset). What is open:
+TT and FF, clocks, electrical rules, the grid and drop at every bump
+position, DRC, LVS, routing, the outline, the hand-off views, and the
+project's own checks (Vt share, gating, gate activity, scan shift through
+every chain, power ratios, floorplan rules, four-state reset, counter-clear
+proofs). No sign-off item is pending, so there is no `signoff/pending`.
+What is open or thin:
 
 - `LANES` other than 16 does not elaborate, so the short runs at 8 and 32
   lanes that the design review asks for do not exist, and the 8 and 32 lane
   cell counts in `runs/synthesis_16.rst` are estimates.
-- The quarter-load share has 0.7 points of margin and the FF hold 3.7 ps.
-- No sign-off item is pending, so there is no `signoff/pending`.
+- Three mutants of the sign-off's draw survive its testbench. The two at
+  gate enables are caught by the gate-activity check and the counter-clear
+  one is proved equivalent under the minimum reset length
+  (`runs/mutant_tests.rst`), but the sign-off's draw does not count own
+  checks.
+- FF hold has 6.4 ps of margin and the quarter-load share 1.2 points.
+
+## Release 1.0
+
+Release 1.0 is commit 0af6a4a with the figures of `runs/signoff.csv` from
+run signoff-9. `signoff run signoff/zcmp.toml --release` passed on its
+layout (run release-1, `runs/release_1_0.rst`). Signed off: the block
+against every limit and goal of `signoff/zcmp.limits.toml`, at SS, TT and
+FF in the `func` and `shift` modes. The hand-off set is built by `make
+views` into `build/views/`:
+
+| View | Files | Target |
+|---|---|---|
+| GDS, merged and filled | `zcmp.gds` | `make views` (copy of `make gds`) |
+| LEF abstract | `zcmp.lef` | `make views` |
+| Liberty | `zcmp_SS.lib`, `zcmp_TT.lib`, `zcmp_FF.lib` | `make views` |
+| Netlists | `zcmp.v` (routed), `zcmp_physical.v` (with fill and taps), `zcmp_synth.v` | `make views` |
+| SPEF | `zcmp_SS.spef`, `zcmp_TT.spef`, `zcmp_FF.spef` | `make views` |
+| SDC | `zcmp_func.sdc`, `zcmp_shift.sdc` | `make views`, checked by `make check-handoff-sdc` |
+| Power reports at TT | `power/idle_power.rpt`, `power/quarter_power.rpt`, `power/workload_power.rpt` | `make views` (runs `make check-power`) |
+
+What rests on estimates: every figure through an SRAM (timing arcs, power,
+drop), because the SRAMs have typical-only views, and the 8 and 32 lane
+cell counts. The integration notes (`doc/integration.rst`) give what the
+parent must provide.
 
 ## Using the repository
 
 The landing test is `bash .ci/run`: the model's tests, `signoff run
 signoff/zcmp.toml --only lock,design,bench,mutants,coverage`, the flow
 through detailed placement with an equivalence proof of its netlist,
-`signoff run --early` on the placed DEF, the floorplan rules check and the
-four-state reset check. It prints `N passed, N failed` and takes about six
-minutes.
+`signoff run --early` on the placed DEF, the floorplan rules check, the
+four-state reset check, the gate-activity check with its two mutants, and
+the counter-clear proofs. It prints `N passed, N failed` and takes about
+five minutes.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
 | `make detail_place` | floorplan, power grid, scan swap, global placement, chain stitching and detailed placement, one saved database a stage in `build/pnr/` |
 | `make eco` | clock tree, global and detailed routing, fill and both ECO stages, ending at `build/pnr/12_eco.odb` |
-| `make gds views` | the GDS and the hand-off views in `build/views/`: LEF with the keep-out left open, Liberty and SPEF for SS, TT and FF, netlist, SDC |
+| `make gds views` | the GDS and the hand-off views in `build/views/` (see Release 1.0) |
+| `make check-handoff-sdc` | times the routed block with the hand-off SDC and with the block's own constraints, which must agree |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks |
-| `make own-checks` | Vt share, gated flops, scan shift through every chain, and the idle and quarter-load power ratios; `make check-power` leaves the three power reports in `build/checks/power/` (idle, quarter and workload `_power.rpt`) |
+| `make own-checks` | Vt share, gated flops, scan shift through every chain, the idle and quarter-load power ratios, and the gate-activity check on both netlists |
+| `make gate-check`, `make gate-check-mutants` | the gate-activity check on the RTL, and on the two gate-enable mutants, where it must fail |
+| `make proof-clear-pending`, `make proof-clear-pending-bad` | the counter-clear proofs, and the same proofs without their assumptions, which must fail |
 | `make loop-report` | the two halves of the evaluator's decision loop at SS |
 | `make ci-flow` | the flow through stitching, then equivalence of its netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan rules on the placed design |
 | `make reset-check` | the four-state reset check |
 | `make bench-sim` | every testbench run in the simulator |
 | `make picture`, `make readme-picture` | the layout pictures |
-| `make bump-sources` | the drop analysis's feed points from the routed grid and the parent's bump array |
+| `make bump-sources` | the sign-off's drop feed points from the routed grid, at each rail's worst bump position |
+| `make ir-positions` | the drop at 16 positions of the parent's bump arrays |
 
 The project needs the sign-off command `signoff` and the installed tools; the
 tools that run each step, their versions and their options are in
@@ -94,8 +136,9 @@ tools that run each step, their versions and their options are in
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file; `rtl/models/` holds the SRAM macros' behavioural models |
 | `model/` | Python reference model and the vector generator |
-| `tests/cases/` | vectors generated by `model/gen_vectors.py` |
-| `tb/` | the self-checking testbench and the four-state reset check |
+| `tests/cases/` | vectors generated by `model/gen_vectors.py`, and the small parent netlist that read the views |
+| `tb/` | the self-checking testbench, the four-state reset check and the gate-activity check |
+| `formal/` | the counter-clear proofs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the layout flow, one Tcl script a stage, and its settings |
 | `scripts/` | the project's own checks |
