@@ -421,7 +421,7 @@ def test_vectors_are_current(tmp_path):
     names = sorted(path.name for path in first.iterdir())
     assert len(names) == 5 * len(gen_vectors.SET_NAMES)
     assert names == sorted(path.name for path in second.iterdir())
-    assert names == sorted(path.name for path in CASES.iterdir())
+    assert names == sorted(path.name for path in CASES.glob("*.memh"))
     for name in names:
         generated = (first / name).read_bytes()
         assert generated == (second / name).read_bytes()
