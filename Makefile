@@ -14,13 +14,14 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 MACRO_MASTERS := fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place \
+STAGES := floorplan pdn scan_swap global_place scan_stitch spares detail_place \
           clock_tree global_route detail_route fill eco_shift eco
 floorplan_db    := 1_floorplan
 pdn_db          := 2_pdn
 scan_swap_db    := 3_scan_swap
 global_place_db := 4_global_place
 scan_stitch_db  := 5_scan_stitch
+spares_db       := 5_1_spares
 detail_place_db := 6_detail_place
 clock_tree_db   := 7_clock_tree
 global_route_db := 8_global_route
@@ -31,7 +32,7 @@ eco_db          := 12_eco
 
 
 .PHONY: readme-picture bump-sources loop-report ir-positions
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place ci-flow \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch spares detail_place ci-flow \
         clock_tree global_route detail_route fill eco_shift eco gds views signoff signoff-slack \
         check-floorplan picture equiv early clean-pnr clean
 
@@ -62,7 +63,8 @@ $(eval $(call stage_rule,pdn,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage_rule,scan_swap,$(PNR_DIR)/2_pdn.odb))
 $(eval $(call stage_rule,global_place,$(PNR_DIR)/3_scan_swap.odb))
 $(eval $(call stage_rule,scan_stitch,$(PNR_DIR)/4_global_place.odb))
-$(eval $(call stage_rule,detail_place,$(PNR_DIR)/5_scan_stitch.odb))
+$(eval $(call stage_rule,spares,$(PNR_DIR)/5_scan_stitch.odb))
+$(eval $(call stage_rule,detail_place,$(PNR_DIR)/5_1_spares.odb))
 $(eval $(call stage_rule,clock_tree,$(PNR_DIR)/6_detail_place.odb flow/clock_reports.tcl))
 $(eval $(call stage_rule,global_route,$(PNR_DIR)/7_clock_tree.odb flow/clock_reports.tcl))
 $(eval $(call stage_rule,detail_route,$(PNR_DIR)/8_global_route.odb))

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set build_dir $::env(ZCMP_BUILD)
+# The routed stage that the views and reports read: the base's last stage, or the metal ECO's.
+set final_stage [expr {[info exists ::env(ZCMP_FINAL_STAGE)] ? $::env(ZCMP_FINAL_STAGE) : "12_eco"}]
 set ::zcmp_scan_free 1
 
 proc fail {message} {
@@ -71,6 +73,8 @@ proc check_constrained {{skip_pins ""}} {
   foreach line [split $text \n] {
     if {![regexp {^  (\S+)$} $line -> line]} continue
     if {$skip_pins ne "" && [string match $skip_pins $line]} continue
+    # Spare flops have their clock tied low until an ECO uses them.
+    if {[string match spare_*/CLK $line]} continue
     # The timer also lists endpoints whose hold check an exception removed on purpose
     # (the reset synchronizers' first stage); those with a setup or delay bound pass.
     set pattern [string map {[ \\[ ] \\]} $line]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_scan_stitch
+open_stage 5_1_spares
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 estimate_parasitics -placement

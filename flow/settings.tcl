@@ -65,6 +65,26 @@ set scan_clocks {clk s_axil_aclk}
 set scan_unscanned {u_core_reset.* u_axil_reset.*}
 set scan_enable_port scan_en
 
+# SPARE CELLS
+# One cluster holds the gates of a typical enable or decode fix in metal, a flop for a new
+# register stage, and its tie cell. Groups follow the data flow, and their cluster counts the
+# units' share of the control logic.
+set spare_cluster {
+  NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2  AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1  OAI22x1_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1  XNOR2x1_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R 2    BUFx4_ASAP7_75t_R 1    SDFHx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_groups {
+  west  {u_front.u_ingest.* u_front.u_staging.* u_front.u_loader.*}               6
+  lanes {u_evaluator.gen_lane*}                                                   10
+  issue {u_evaluator.u_issue.* u_evaluator.u_sequencer.*}                         6
+  east  {u_back.u_packer.* u_back.u_output_buffer.* u_back.u_data_skid.*}        8
+  south {u_control.*}                                                             6
+}
+set spare_share_min 1.0               ;# percent of the core cells
+set spare_share_max 2.0
+
 # PLACEMENT
 set place_density 0.62
 set place_seed 1

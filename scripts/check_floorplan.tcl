@@ -4,6 +4,7 @@ set spec_keepout_share 0.2
 set spec_signal_layers {M1 M7}
 set spec_supply_layers {M8 M9}
 set spec_chains 8
+set spec_spare_share {1.0 2.0}      ;# spare cells over the placed cells, in percent
 set spec_scan_clocks {clk s_axil_aclk}
 
 set findings {}
@@ -312,10 +313,34 @@ proc clock_port {inst} {
   return ""
 }
 
+# SPARE FLOPS
+# A spare flop that no ECO has used has every input on a tie cell and its output open. It holds
+# no state of the design, so it is counted apart; a used one counts like any other flop.
+proc unused_spare {inst} {
+  if {![string match spare_* [string map {\\ ""} [$inst getName]]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} { return 0 }
+      continue
+    }
+    if {$net eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return 1
+}
+
 set scan_flops [dict create]
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] && [unused_spare $inst]} { incr spare_flops; continue }
   if {[string match SDFH* $master]} { dict set scan_flops [$inst getName] 0 }
   if {[regexp {^DFF} $master]} { lappend plain_flops [$inst getName] }
 }
@@ -358,8 +383,34 @@ for {set index 0} {$index < $spec_chains} {incr index} {
 }
 set missed [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$missed} { finding "$missed scan flops are on no chain" }
+pass "$spare_flops unused spare flops are off the chains"
 if {$chains != $spec_chains} { finding "$chains of $spec_chains chains are whole" }
 if {![dict size $scan_flops]} { finding "the design has no scan flops" }
+
+# SPARE CELLS
+set spare_cells 0
+set placed_cells 0
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+  incr placed_cells
+  if {![regexp {^spare_([a-z]+)([0-9]+)_} [$inst getName] -> group index]} continue
+  if {[string match TIE* [$master getName]]} { dict set clusters $group $index 1; continue }
+  incr spare_cells
+}
+set spare_share [expr {$placed_cells ? 100.0 * $spare_cells / $placed_cells : 0.0}]
+lassign $spec_spare_share low high
+if {$spare_share < $low || $spare_share > $high} {
+  finding [format "%d spare cells are %.2f%% of %d placed cells, outside %s to %s%%" $spare_cells $spare_share $placed_cells $low $high]
+} else {
+  pass [format "%d spare cells, %.2f%% of %d placed cells" $spare_cells $spare_share $placed_cells]
+}
+foreach {group patterns count} $spare_groups {
+  set found [expr {[dict exists $clusters $group] ? [dict size [dict get $clusters $group]] : 0}]
+  if {$found != $count} { finding "spare group $group has $found clusters, planned $count" }
+}
+if {[dict size $clusters] == 0} { finding "the layout holds no spare clusters" }
 
 # ROUTING LAYERS
 if {$signal_layers ne $spec_signal_layers} { finding "the flow routes signals on $signal_layers" } \

@@ -28,6 +28,28 @@ if {$def_file ne ""} {
 set block [ord::get_db_block]
 if {$block eq "NULL"} { give_up "$source_file holds no design" }
 
+# SPARE FLOPS
+# A spare flop that no ECO has used has every input on a tie cell and its output open. It holds
+# no state of the design, so it is counted apart; a used one counts like any other flop.
+proc unused_spare {inst} {
+  if {![string match spare_* [string map {\\ ""} [$inst getName]]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} { return 0 }
+      continue
+    }
+    if {$net eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return 1
+}
+
 # CLOCK TRACE
 # Each clock net is traced once and the answer kept, because thousands of flops share a net.
 set sources [dict create]
@@ -100,12 +122,14 @@ proc module_of {name} {
 
 # FLOPS
 set flops 0
+set spares 0
 set gated 0
 set gates [dict create]
 set ungated [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $master]} continue
+  if {[unused_spare $inst]} { incr spares; continue }
   incr flops
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} { give_up "[$inst getName] ($master) has no CLK pin" }
@@ -131,6 +155,7 @@ if {$flops == 0} { give_up "$source_file holds no flops" }
 set share [expr {100.0 * $gated / $flops}]
 puts "Gated flops in $source_file"
 puts [format "flops %d, gated %d through %d clock gates, ungated %d" $flops $gated [dict size $gates] [expr {$flops - $gated}]]
+puts [format "unused spare flops %d, not counted" $spares]
 if {[dict size $ungated]} {
   puts "ungated flops by module:"
   puts [format "  %6s  %-36s %s" flops reason module]

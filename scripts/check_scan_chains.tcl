@@ -26,6 +26,28 @@ set block [ord::get_db_block]
 
 proc plain {name} { string map {\\ ""} $name }
 
+# SPARE FLOPS
+# A spare flop that no ECO has used has every input on a tie cell and its output open. It holds
+# no state of the design, so it is counted apart; a used one counts like any other flop.
+proc unused_spare {inst} {
+  if {![string match spare_* [string map {\\ ""} [$inst getName]]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} { return 0 }
+      continue
+    }
+    if {$net eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return 1
+}
+
 # STITCHING REPORT
 set reported [dict create]
 set stream [open $chain_report]
@@ -127,12 +149,14 @@ for {set index 0} {$index < $spec_chains} {incr index} {
 
 # SCAN FLOPS OFF EVERY CHAIN
 set off_chains {}
+set spares 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chains $inst]} {
+    if {[unused_spare $inst]} { incr spares; continue }
     lappend off_chains [plain [$inst getName]]
   }
 }
-puts "[dict size $on_chains] scan flops on $spec_chains chains, [llength $off_chains] on none"
+puts "[dict size $on_chains] scan flops on $spec_chains chains, [llength $off_chains] on none, $spares unused spare flops off the chains"
 if {[llength $off_chains]} {
   puts "FAIL scan flops on no chain, such as [join [lrange $off_chains 0 4] {, }]"
   incr faults
