@@ -5,9 +5,9 @@
 GATE_DIR       = $(BUILD)/gate_check
 GATE_BENCH    := tb/zcmp_gate_check_tb.sv
 GATE_THREADS  ?= 4
-GATE_RTL      := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",*$$/\1/p' design.json)
+GATE_RTL      := $(shell sed -n 's/^ *"\([^"]*rtl\/[^"]*\.sv\)",*$$/\1/p' $(DESIGN_JSON))
 GATE_MODELS   := sim/cells/ICGx1_ASAP7_75t_R.v $(sort $(wildcard rtl/models/*.v))
-ROUTED_NETLIST ?= $(PNR_DIR)/12_eco.v
+ROUTED_NETLIST ?= $(PNR_DIR)/$(FINAL_STAGE).v
 
 .PHONY: gate-check gate-check-netlists gate-check-routed-verilator gate-check-mutants proof-clear-pending proof-clear-pending-bad
 

@@ -3,7 +3,7 @@
 SIM_THREADS ?= 4
 SIM_BUILD := build/sim
 
-RTL_SOURCES := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",*$$/\1/p' design.json)
+RTL_SOURCES := $(shell sed -n 's/^ *"\([^"]*rtl\/[^"]*\.sv\)",*$$/\1/p' $(DESIGN_JSON))
 MACRO_MODELS := $(wildcard rtl/models/*.v)
 CELL_MODELS := sim/cells/ICGx1_ASAP7_75t_R.v
 
@@ -24,7 +24,7 @@ reset-check-short: | $(SIM_BUILD)
 	grep '^RESET CHECK FAIL' $(SIM_BUILD)/reset_check_short.log
 
 # TESTBENCH IN THE SIMULATOR
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 
 .PHONY: bench-sim
 bench-sim: | $(SIM_BUILD)
