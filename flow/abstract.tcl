@@ -7,7 +7,7 @@ set views_dir $::env(ZCMP_VIEWS)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macro_masters { read_lef $kit_dir/lef/$macro.lef }
-read_db $build_dir/12_eco.odb
+read_db $build_dir/$final_stage.odb
 set block [ord::get_db_block]
 
 # NETLISTS

@@ -25,11 +25,11 @@ puts [format "shift mode: worst hold %.1f ps" $hold_slack]
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build_dir/11_eco_shift_before.rpt
 
 # REPAIR
-if {$hold_slack < $eco_hold_margin} {
+if {$hold_slack < $eco_shift_hold_margin} {
   remove_fillers
   # Ends that meet hold here are timed by the functional round too, so only those that miss
   # are padded.
-  repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin \
+  repair_routed_timing -rounds $eco_rounds -hold_margin $eco_shift_hold_margin \
     -hold_args [list -hold_missed_only -hold_beyond $eco_hold_beyond] -skip_design \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer [lindex $route_signal_layers 0] \

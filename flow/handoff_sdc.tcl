@@ -13,7 +13,7 @@ set ::zcmp_scan_free 0
 set corner_tags {SS SS TT TT FF FF}
 set threads 4
 read_kit
-read_db $build_dir/12_eco.odb
+read_db $build_dir/$final_stage.odb
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 
 # REFERENCE PINS
@@ -155,7 +155,7 @@ set sources [lmap file $mode_files { string range $file [string length $checkout
 
 set out [open $handoff w]
 puts $out "# Hand-off constraints of zcmp in $mode mode, written by flow/handoff_sdc.tcl"
-puts $out "# from [join $sources { and }] on the routed layout (12_eco)."
+puts $out "# from [join $sources { and }] on the routed layout ($final_stage)."
 puts $out "# Times are in ps and loads in fF."
 set noted 0
 foreach event $events {

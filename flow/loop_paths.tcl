@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 # DECISION LOOP PATHS
 # The two halves of the evaluator's loop, on the final layout at SS with its parasitics: the lane
 # checks into the registered decisions, and the decisions into the issue registers.
-open_stage 12_eco
+open_stage $final_stage
 read_spef -corner slow $::env(ZCMP_SPEF)
 set report $build_dir/loop_paths.rpt
 

@@ -24,7 +24,7 @@ set_thread_count 4
 # The constraints are the functional hand-off SDC, with its reference pins resolved over all
 # three corners, less the input driving cell, which the timing model would otherwise count
 # into every arc from a port.
-read_db $build_dir/12_eco.odb
+read_db $build_dir/$final_stage.odb
 read_constraints $views_dir/sdc/zcmp_func.sdc
 
 # PARASITICS
