@@ -5,6 +5,7 @@ include tools/tools.mk
 
 BUILD     ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+DESIGN_JSON ?= design.json
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR   := $(BUILD)/pnr
 NETLIST   := $(SYNTH_DIR)/synth.v
@@ -74,8 +75,10 @@ $(eval $(call stage_rule,eco,$(PNR_DIR)/11_eco_shift.odb flow/clock_reports.tcl)
 
 # GDS
 KIT_DIR     := $(FLOW_HOME)/platforms/asap7
-FINAL_DB    := $(PNR_DIR)/12_eco.odb
-FINAL_DEF   := $(PNR_DIR)/12_eco.def
+FINAL_STAGE ?= 12_eco
+export ZCMP_FINAL_STAGE := $(FINAL_STAGE)
+FINAL_DB    := $(PNR_DIR)/$(FINAL_STAGE).odb
+FINAL_DEF   := $(PNR_DIR)/$(FINAL_STAGE).def
 GDS         := $(BUILD)/zcmp.gds
 KIT_LEFS    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -217,28 +220,78 @@ clean-pnr:
 	rm -rf $(PNR_DIR)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(VIEWS_DIR) $(GDS) $(BUILD)/zcmp.png
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(VIEWS_DIR) $(GDS) $(BUILD)/zcmp.png $(ECO_BUILD)
 
 # SIGN-OFF
-# A clean rebuild to GDS and the hand-off views, the sign-off command, then the project's own
-# checks, which all run even when an earlier one fails.
-SIGNOFF_JOBS   ?= 8
-SIGNOFF_OUT    ?= $(BUILD)/signoff/full
-PROJECT_CHECKS ?= check-floorplan own-checks
+# A clean rebuild of the base to GDS and the hand-off views, its sign-off and the project's own
+# checks, then the metal ECO on that base with its own sign-off and checks. Every step runs even
+# when an earlier one fails.
+SIGNOFF_JOBS     ?= 8
+SIGNOFF_OUT      ?= $(BUILD)/signoff/full
+ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff/full
+PROJECT_CHECKS   ?= check-floorplan own-checks
+ECO_CHECKS       ?= check-floorplan own-checks
+REGISTER_GATE_CHECKS ?= register-gate-check register-gate-check-base register-gate-check-netlists
 
+.PHONY: signoff-base signoff-eco
 signoff:
 	$(MAKE) clean
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base:
 	$(MAKE) views picture
 	status=0; \
 	$(SIGNOFF) run signoff/zcmp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
+signoff-eco: metal-eco $(ECO_BUILD)/design.json
+	$(ECO_MAKE) views picture
+	status=0; \
+	$(SIGNOFF) run signoff/zcmp_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
+	for check in $(REGISTER_GATE_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
 # Slack and limits alone, between layouts.
 signoff-slack: $(FINAL_DB)
 	$(SIGNOFF) run signoff/zcmp.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/slack
+
+# METAL ECO
+# The base layers are those of the RTL in rtl/. A functional change after them is a patch in eco/,
+# applied to a copy of the RTL, and everything built from that copy lives in its own build folder,
+# made by this Makefile with BUILD set to it. The last stage there is the metal-only change on
+# the routed base.
+ECO_BUILD   := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
+ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" DESIGN_JSON=$(ECO_BUILD)/design.json \
+               FINAL_STAGE=13_metal_eco BASE_PNR_DIR=$(PNR_DIR) FLOORPLAN_DEF=$(PNR_DIR)/6_detail_place.def
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ECO_BUILD)/rtl/patched
+$(ECO_BUILD)/rtl/patched: $(RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(RTL_FILES) $(@D)/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_BUILD) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+# The design description of the patched copy, for the ECO's sign-off and checks.
+$(ECO_BUILD)/design.json: design.json
+	@mkdir -p $(@D)
+	sed 's|"rtl/|"$(ECO_BUILD)/rtl/|' $< > $@
+	grep -q '"$(ECO_BUILD)/rtl/zcmp.sv"' $@
+
+eco-synth: eco-rtl $(ECO_BUILD)/design.json
+	$(ECO_MAKE) synth
 
 include tools/equiv.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/gate_checks.mk
+-include tools/register_gate.mk
