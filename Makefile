@@ -295,3 +295,4 @@ include tools/equiv.mk
 -include tools/checks.mk
 -include tools/gate_checks.mk
 -include tools/register_gate.mk
+-include tools/metal_eco.mk

@@ -153,3 +153,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* 
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set threads 8
+
+# METAL ECO
+# Pins whose input cones the change rewrites, named as in the synthesized netlist.
+set eco_endpoints {
+  u_control.u_axil_slave.u_register_gate.u_icg/ENA
+  u_control.u_axil_slave.gate_enable$_DFF_P_/D
+}
+set eco_frozen_layers {V7 M8 V8 M9}   ;# shapes that a metal change may not touch
+if {[info exists ::env(ZCMP_THREADS)]} { set threads $::env(ZCMP_THREADS) }
