@@ -248,8 +248,7 @@ signoff-base:
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-signoff-eco: metal-eco $(ECO_BUILD)/design.json
-	$(ECO_MAKE) views picture
+signoff-eco: eco-views
 	status=0; \
 	$(SIGNOFF) run signoff/zcmp_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
@@ -289,6 +288,11 @@ $(ECO_BUILD)/design.json: design.json
 
 eco-synth: eco-rtl $(ECO_BUILD)/design.json
 	$(ECO_MAKE) synth
+
+# The hand-off views and the picture of release 1.1, from the metal ECO's layout.
+.PHONY: eco-views
+eco-views: metal-eco
+	$(ECO_MAKE) views picture
 
 include tools/equiv.mk
 -include tools/sim.mk
