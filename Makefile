@@ -268,7 +268,8 @@ ECO_BUILD   := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL     := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" DESIGN_JSON=$(ECO_BUILD)/design.json \
-               FINAL_STAGE=13_metal_eco BASE_PNR_DIR=$(PNR_DIR) FLOORPLAN_DEF=$(PNR_DIR)/6_detail_place.def
+               FINAL_STAGE=13_metal_eco BASE_PNR_DIR=$(PNR_DIR) FLOORPLAN_DEF=$(PNR_DIR)/6_detail_place.def \
+               SCAN_REPORT=$(PNR_DIR)/scan_chains.rpt
 
 .PHONY: eco-rtl eco-synth
 
@@ -293,6 +294,10 @@ eco-synth: eco-rtl $(ECO_BUILD)/design.json
 .PHONY: eco-views
 eco-views: metal-eco
 	$(ECO_MAKE) views picture
+
+.PHONY: eco-readme-picture
+eco-readme-picture: metal-eco
+	$(ECO_MAKE) readme-picture
 
 include tools/equiv.mk
 -include tools/sim.mk
