@@ -195,3 +195,28 @@ marked open is not yet in the project.
        and ``test_mode`` at 0 the logic reset never lasts one cycle, and
        that the counters then equal their mutant
      - ``make proof-clear-pending``, ``make proof-clear-pending-bad``
+   * - R20
+     - The AXI4-Lite register gate of release 1.0 passes every
+       ``s_axil_aclk`` edge of an idle block, because its registered enable
+       follows the readys, which are high at idle. A registered enable cannot
+       know a valid an edge ahead, so it cannot shut without delaying the
+       handshakes
+     - low
+     - The enable is formed in the edge's own cycle from the valids and the
+       ready registers, and opens only for a handshake, a commit, a logic
+       reset and the edge after a commit. The path has the 1 ns of the
+       AXI4-Lite budget. Made in metal on spare cells as release 1.1
+     - ``make register-gate-check``, ``make register-gate-check-base`` (the
+       release RTL fails with 320 of 320 idle edges passed), ``make
+       register-gate-check-netlists``, and the ECO's sign-off
+   * - R21
+     - The specification's resets section read as if every clock gate were
+       forced open during a logic reset, but the twelve SRAM port gates pass
+       no edge in a core reset
+     - low
+     - The RTL is right and the specification now says so. The SRAMs take no
+       reset and every record in them is read only behind a valid bit that
+       the reset clears, so an edge at a port in reset would only clock the
+       macro at a random address
+     - ZCMP specification, Resets. The gate check's reset window covers the
+       probed register-group gates only

@@ -196,8 +196,16 @@ chains. Use the netlist for any test of them.
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/views/`` from the routed database
-(``12_eco``). ``make check-handoff-sdc`` times the routed netlist with its SPEF at
+The views of release 1.1 come from the metal ECO's layout (``13_metal_eco``),
+and ``make eco-views`` writes them into ``build/eco/views/``. ``make views``
+writes the same set from the base's routed database (``12_eco``) into
+``build/views/``. Release 1.1 differs from its base only in the signal
+layers M1 to M7 and vias V1 to V6, so both have the same outline, pins and
+grid. Their LEF abstracts differ in a few obstruction rectangles near the
+south edge, where rerouted nets run, and their netlists, parasitics and
+timing models differ at the AXI4-Lite slave. Against release 1.0 the base layers themselves changed,
+because the base now holds spare cells (ZCMP specification, Floorplan), so a
+parent takes every view of 1.1 afresh. ``make check-handoff-sdc`` times the routed netlist with its SPEF at
 SS, TT and FF, once with the block's own constraints and once with the
 hand-off SDC of each mode, and fails unless every worst slack and every port's
 worst setup and hold slack agree.

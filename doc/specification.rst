@@ -429,7 +429,10 @@ synchronously. The synchronizer flops are the only unscanned flops, and
   only after ``reset_logic`` has been released.
 - Every clock gate of a register group is forced open while ``reset_logic``
   of its domain is active, at both gate levels, so that gated registers see
-  the reset. The SRAM port gates are not, because the SRAMs take no reset.
+  the reset. The twelve SRAM port gates of the seven macros are not, and
+  pass no edge in a core reset. The SRAMs take no reset, and every record
+  in them is read only behind a valid bit that the reset clears, so an edge
+  at a port in reset would only clock the macro with a random address.
 - Control registers (valid bits, pointers, state and counters) take the
   reset. Datapath registers and the SRAMs may hold any value, because
   nothing reads them while their valid bits are clear.
@@ -489,9 +492,9 @@ Clock gating and power
 ----------------------
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``zcmp_clock_gate``, with test
-enable from ``scan_en``. Every enable comes straight from a flop that is
-computed a cycle early, so gating adds no logic to a critical path. Gates sit
-at two levels:
+enable from ``scan_en``. Every enable but one comes straight from a flop that
+is computed a cycle early, so gating adds no logic to a critical path. Gates
+sit at two levels:
 
 - Unit gates: ingest, loader, coefficient, each lane group of four,
   sequencer, packer, output stage and registers.
@@ -500,6 +503,16 @@ at two levels:
 
 At least 90% of the flops must be behind a gate. An idle lane is not
 clocked, so its operands hold and its logic does not toggle.
+
+The AXI4-Lite register gate is the exception. It passes an ``s_axil_aclk``
+edge only when that edge carries an AW, W or AR handshake, a write commit or
+``reset_logic``, and on the edge after a commit, where the register file
+drops its counter clear level. A valid is not known an edge ahead, so this
+enable is formed in the edge's own cycle from the valid inputs and the ready
+registers. The AXI4-Lite budget leaves that path 1 ns of the 2 ns period. The
+slave is therefore not clocked while idle. Release 1.0 opened this gate on
+every edge with a ready up, which at idle is every edge, and release 1.1
+changes the enable in metal (ZCMP release 1.1 run record).
 
 Standard-cell power is measured on the routed netlist with extracted
 parasitics at TT, from three testbench runs on the same depth scene: idle
@@ -627,3 +640,48 @@ straps. M6 and M8 both run horizontally, so vertical M7 straps (0.544 um
 wide every 10.8 um) join them, and signal routing on M7 keeps the tracks
 between them. The block's supply pins are on M9 and signals use M1 to M7. The grid
 analysis and the IR budget are given in ZCMP integration notes, Power.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a logic fix found after them can
+be made in metal alone. They are placed in clusters after the first global
+placement, each cluster over the placed cells of the units it serves. A
+cluster holds 14 spare cells and one tie cell:
+
+=====================================================  ======
+Cell (RVT)                                             Count
+=====================================================  ======
+``NAND2x1``, ``NOR2x1``                                2 each
+``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``     1 each
+``XOR2x1``, ``XNOR2x1``                                1 each
+``INVx2``                                              2
+``BUFx4``                                              1
+``SDFHx1`` scan flop                                   1
+``TIELOx1``, tying every input of the cluster          1
+=====================================================  ======
+
+Most logic fixes made in metal are to enables, decodes and conditions in control
+logic. NAND, NOR and the AND-OR-invert gates build any function of two to
+four inputs in one or two levels, XOR and XNOR serve compares and counts, the
+inverters fix a polarity and the buffer drives a long new net. The flop adds
+a missing register stage or delays a strobe by one edge.
+
+=========  ========  =============================================================
+Group      Clusters  Units whose placed cells bound the group
+=========  ========  =============================================================
+west       6         ingest, staging control and loader
+lanes      10        the 16 lanes
+issue      6         issue stage and sequencer
+east       8         packer, output register stage and data skid buffer
+south      6         AXI4-Lite slave, register file and counters
+=========  ========  =============================================================
+
+The 36 clusters hold 504 spare cells, about 1.1% of the placed cells, which
+is one cluster for about 1,200 cells. The lane band holds most of the control
+logic and gets the most clusters. Within a group the clusters sit on a grid over
+the central 80% of its units' cells, and none lies in the keep-out or on a
+macro. The gates and tie cells are kept through every repair and timing ECO.
+The flops stay free for the clock tree builder, and until an ECO uses one its
+inputs and clock are tied low, its output is open and it is on no scan chain.
+The floorplan check counts the spares and their clusters.
