@@ -181,3 +181,30 @@ the figure.
      - -
      - 0
      - 43,707 cells, 51.6%
+   * - `base-1 <release_1_1.rst>`_
+     - dd78cfc
+     - base with spare cells, whole sign-off with --record, SIGNOFF PASS
+     - +91.1
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 44,806 cells, 52.0%
+   * - `eco-1 <release_1_1.rst>`_
+     - 78ba791
+     - metal ECO on base-1, whole sign-off with --record and frozen, SIGNOFF PASS
+     - +91.1
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 44,806 cells, 52.0%, 35 nets rerouted
+   * - `release-1.1 <release_1_1.rst>`_
+     - 78ba791 with the figures of eco-1
+     - metal ECO, whole sign-off with --release
+     - +91.1
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 44,806 cells, 52.0%

@@ -5,16 +5,35 @@ zcmp,bench_power_to_ns,3394.5
 zcmp,bench_scene_tile_cycles,10.97
 zcmp,bench_split_tile_cycles,12
 zcmp,bench_worst_tile_cycles,11.97
-zcmp,cell_area_um2,7631.14
+zcmp,cell_area_um2,7823.07
 zcmp,core_area_um2,19738.8
 zcmp,die_area_um2,22258
 zcmp,excepted_endpoints,20
 zcmp,exceptions,7
-zcmp,hold_slack_ns,0.00637
+zcmp,hold_slack_ns,0.00571
 zcmp,max_delays_ns,1
 zcmp,period_ns,1
-zcmp,power_mw,41.6225
-zcmp,setup_slack_ns,0.028752
+zcmp,power_mw,42.2432
+zcmp,setup_slack_ns,0.091099
 zcmp,synth_cells,36566
 zcmp,timed_endpoints,44146
-zcmp,wire_length_um,412773
+zcmp,wire_length_um,416177
+zcmp_eco,bench_ingest_tile_cycles,7.94
+zcmp_eco,bench_power_from_ns,2735.5
+zcmp_eco,bench_power_to_ns,3394.5
+zcmp_eco,bench_scene_tile_cycles,10.97
+zcmp_eco,bench_split_tile_cycles,12
+zcmp_eco,bench_worst_tile_cycles,11.97
+zcmp_eco,cell_area_um2,7823.07
+zcmp_eco,core_area_um2,19738.8
+zcmp_eco,die_area_um2,22258
+zcmp_eco,excepted_endpoints,22
+zcmp_eco,exceptions,7
+zcmp_eco,hold_slack_ns,0.00571
+zcmp_eco,max_delays_ns,1
+zcmp_eco,period_ns,1
+zcmp_eco,power_mw,42.19
+zcmp_eco,setup_slack_ns,0.091099
+zcmp_eco,synth_cells,36446
+zcmp_eco,timed_endpoints,44147
+zcmp_eco,wire_length_um,416332
