@@ -102,12 +102,50 @@ the three south clusters at the slave. Two old gates lose their loads and
 stay in place (``_39130_``, an ``INVx1``, and ``_63673_``, an ``OR5x1``).
 
 35 nets were touched and the same 35 rerouted: the 18 new ``eco_net*``
-nets, the seven flop outputs, the four buffered ports, the two old endpoint
+nets, the seven flop outputs, the five buffered port nets, the two old endpoint
 nets and the three tie nets of the south clusters. No other net moved. The
 wiring changed on M1 to M7 and V1 to V6 (M1 to M3 and V1, V2 on all 35 nets,
 M4 on 28, M5 on 12, M6 on 8, M7 and V6 on 2). The 1,842 shapes on V7, M8, V8
 and M9 are unchanged, as are all 339,080 instances (fill included), the 618
 pins, the outline and the 980 clock nets (``13_metal_eco.rpt``).
+
+The rerouted nets and the layers their wiring changed on (``13_metal_eco.rpt``)::
+
+   _10207_            M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   _10221_            M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   _10222_            M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   _10224_            M1 M2 M3 M4 M5 V1 V2 V3 V4
+   _10226_            M1 M2 M3 V1 V2
+   _10227_            M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   _10343_            M1 M2 M3 M4 M5 V1 V2 V3 V4
+   _12231_            M1 M2 M3 M4 V1 V2 V3
+   _37715_            M1 M2 M3 V1 V2
+   eco_net0           M1 M2 M3 M4 V1 V2 V3
+   eco_net1           M1 M2 M3 M4 V1 V2 V3
+   eco_net10          M1 M2 M3 M4 V1 V2 V3
+   eco_net11          M1 M2 M3 V1 V2
+   eco_net12          M1 M2 M3 V1 V2
+   eco_net13          M1 M2 M3 V1 V2
+   eco_net14          M1 M2 M3 V1 V2
+   eco_net15          M1 M2 M3 V1 V2
+   eco_net16          M1 M2 M3 M4 V1 V2 V3
+   eco_net17          M1 M2 M3 M4 V1 V2 V3
+   eco_net2           M1 M2 M3 M4 V1 V2 V3
+   eco_net3           M1 M2 M3 M4 V1 V2 V3
+   eco_net4           M1 M2 M3 M4 V1 V2 V3
+   eco_net5           M1 M2 M3 M4 V1 V2 V3
+   eco_net6           M1 M2 M3 M4 M5 V1 V2 V3 V4
+   eco_net7           M1 M2 M3 M4 V1 V2 V3
+   eco_net8           M1 M2 M3 M4 V1 V2 V3
+   eco_net9           M1 M2 M3 M4 V1 V2 V3
+   net3513            M1 M2 M3 M4 M5 V1 V2 V3 V4
+   net3514            M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   net3525            M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+   net3534            M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   net6333            M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+   spare_south0_low   M1 M2 M3 M4 V1 V2 V3
+   spare_south1_low   M1 M2 M3 M4 V1 V2 V3
+   spare_south2_low   M1 M2 M3 M4 V1 V2 V3
 
 ======================================  ======  =======  ====================
 Patch endpoint, router's extraction     Before  After    Worst path from
