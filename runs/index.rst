@@ -208,3 +208,12 @@ the figure.
      - -
      - 0
      - 44,806 cells, 52.0%
+   * - `signoff-10 <release_1_1.rst>`_
+     - 9542988
+     - make signoff from a fresh clone: base and metal ECO, SIGNOFF PASS for both, every own check passes
+     - +91.1
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 44,806 cells, 52.0%, 35 nets rerouted

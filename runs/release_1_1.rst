@@ -209,6 +209,32 @@ same clone on the same layout, with the figures of eco-1 in
 
    SIGNOFF PASS zcmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Clean rebuild
+-------------
+
+Run signoff-10 is ``make signoff`` in a fresh clone of commit 9542988 with an
+empty build folder, only the tools' variables in the environment, an empty
+home folder and the lock folder beside it. It took 66 minutes. It rebuilt
+the base with the same DEF checksum as base-1 and the ECO with the same DEF
+checksum as eco-1, signed both off with the recorded figures compared, and
+ran every own check of both, the register gate checks included::
+
+   SIGNOFF PASS zcmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OWN CHECKS PASSED
+   PASS  frozen       7 of 7 items passed, 164 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS zcmp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SCAN SHIFT PASS
+   idle/full       4.44%  limit   15%
+   quarter/full   38.77%  limit   40%  (37.20% expected from idle/full and T = 10.97 cycles)
+   OWN CHECKS PASSED
+   register gate idle: 0 of 320 edges passed
+   REGISTER GATE CHECK PASS
+   register gate base: the bench fails on the idle gate of rtl/
+
+The ECO's scan check passed here with the base's stitching report, which
+eco-1 had to rerun by hand.
+
 Figures before and after
 ------------------------
 

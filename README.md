@@ -26,16 +26,19 @@ The RTL is frozen at commit 18205db, and the outline with it: a die
 117.99 um high and a keep-out of 24.46 um at the north-east corner. After
 freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. Release 1.1 changes the RTL only by
-`eco/register_gate.patch`, which make applies to a copy, and the layout
-only in metal.
+`eco/register_gate.patch`, which make applies to a copy. Its base adds
+spare cells to the layout of release 1.0, and the change is made on that
+base in metal alone.
 
 The figures below are those of release 1.1, the metal ECO's layout, from
-run eco-1 (`runs/release_1_1.rst`) at commit 78ba791: `signoff run
-signoff/zcmp_eco.toml --record` in a fresh clone with an empty build folder
-gave **SIGNOFF PASS** with `frozen` against the base, and every own check
-passed. The base it starts from signed off on its own in run base-1
-(**SIGNOFF PASS**, every own check passing). Slacks, power and drop that
-touch the SRAM macros rest on their typical-only views and are estimates.
+run signoff-10 (`runs/release_1_1.rst`): `make signoff` in a fresh clone of
+commit 9542988 with an empty build folder rebuilt the base and the ECO, and
+gave **SIGNOFF PASS** for the base (`signoff/zcmp.toml`) and for the ECO
+(`signoff/zcmp_eco.toml`, with `frozen` against the base), with the figures
+of `runs/signoff.csv` compared and every own check of both passing. The
+same layouts were recorded in runs base-1 and eco-1, and the ECO's passed
+the release bars in run release-1.1. Slacks, power and drop that touch the SRAM macros
+rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -95,8 +98,8 @@ same files as release 1.0's (table below). The integration notes
 
 | Layout | Commit | Command |
 |---|---|---|
-| Release 1.1 (ECO on the base) | 78ba791 or later | `make signoff` (base, then ECO), or `make eco-views` for the views alone |
-| Base of release 1.1 | 78ba791 or later | `make signoff-base`, or `make views` for its views alone |
+| Release 1.1 (ECO on the base) | 9542988 or later | `make signoff` (base, then ECO), or `make eco-views` for the views alone |
+| Base of release 1.1 | 9542988 or later | `make signoff-base`, or `make views` for its views alone |
 | Release 1.0 | 0af6a4a | `git checkout 0af6a4a && make signoff` |
 
 ## Release 1.0
