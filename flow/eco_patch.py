@@ -3,8 +3,8 @@ import argparse
 import collections
 import gzip
 import json
-import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -28,11 +28,12 @@ def read_settings(settings):
 foreach pin $eco_endpoints {{ puts "endpoint $pin" }}
 dict for {{master count}} $spare_cluster {{ puts "spare $master $count" }}
 foreach {{group patterns clusters}} $spare_groups {{ puts "clusters $group $clusters" }}
+puts "threads $threads"
 """
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode:
         fail(f"tclsh could not read {settings}: {result.stderr.strip()}")
-    endpoints, spares, clusters = [], {}, 0
+    endpoints, spares, clusters, threads = [], {}, 0, 0
     for line in result.stdout.splitlines():
         kind, *values = line.split()
         if kind == "endpoint":
@@ -41,11 +42,13 @@ foreach {{group patterns clusters}} $spare_groups {{ puts "clusters $group $clus
             spares[values[0]] = int(values[1])
         elif kind == "clusters":
             clusters += int(values[1])
+        elif kind == "threads":
+            threads = int(values[0])
         else:
             fail(f"unread line from the settings: {line}")
-    if not endpoints or not spares or not clusters:
-        fail(f"{settings} names no ECO endpoints, spare masters or spare clusters")
-    return endpoints, spares, clusters
+    if not endpoints or not spares or not clusters or threads < 1:
+        fail(f"{settings} names no ECO endpoints, spare masters, spare clusters or threads")
+    return endpoints, spares, clusters, threads
 
 
 # LIBERTY
@@ -196,6 +199,54 @@ def write_cone(path, endpoint_nets, cone, boundary, instances):
 
 
 # MAPPING
+def run(command, folder, log):
+    result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    text = result.stdout + result.stderr
+    (folder / log).write_text(text)
+    return result.returncode, text
+
+
+def map_cone(gatesyn, script, out, threads, model_cells, spare_gates):
+    if model_cells:
+        write_liberty(out / "cone_models.lib", "eco_cone_models", model_cells)
+        status, text = run([gatesyn, "models", "--lib", "cone_models.lib", "-o", "cone_models.v"], out, "models.log")
+        if status:
+            fail(f"gatesyn wrote no models of the cone cells (exit {status}, see {out}/models.log)")
+    else:
+        write_if_changed(out / "cone_models.v", "")
+
+    # A cone has no clock, so the warning of an untimed design is let through, and every other guess stops the run.
+    status, text = run([gatesyn, "--no-guess", "--allow", "GUESS-210", str(script), str(threads)], out, "gatesyn.log")
+    errors = "\n".join(line for line in text.splitlines() if line.startswith("ERROR"))
+    if status and "MAP-001" in errors:
+        fail(f"gatesyn found no mapping of the cone onto the spare gates {' '.join(spare_gates)}:\n{errors}")
+    if status:
+        fail(f"gatesyn failed on the cone (exit {status}, see {out}/gatesyn.log):\n{errors or text[-2000:]}")
+
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its working folder, so the proof runs in the
+# real folder with copies of its inputs one folder below.
+def prove(eqcheck, out, threads, outputs):
+    folder = out.resolve() / "equiv"
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "in").mkdir(parents=True)
+    for name in ("cone.v", "mapped.v", "cone_cells.lib", "spare_cells.lib"):
+        shutil.copy(out / name, folder / "in" / name)
+    command = [eqcheck, "in/cone.v", "in/mapped.v", "--top", "eco_cone",
+               "--lib", "in/cone_cells.lib", "--lib", "in/spare_cells.lib", "--paired", "--no-guess",
+               "--threads", str(threads), "--wall", "600", "--report", "report.json", "--log", "eqcheck.log"]
+    status, text = run(command, folder, "equiv.log")
+    if status:
+        fail(f"eqcheck did not prove the mapped cone equal to the synthesized one (exit {status}, only 0 passes; "
+             f"see {folder}/equiv.log):\n{text[-2000:]}")
+    report = json.loads((folder / "report.json").read_text())
+    compared = report.get("comparison", {}).get("compare_points_compared")
+    if report.get("verdict") != "EQUIVALENT" or compared != outputs:
+        fail(f"{folder}/report.json says {report.get('verdict')} on {compared} of {outputs} cone outputs")
+    return f"{report['verdict']} on {compared} outputs ({report['mode']['strictness']}), eqcheck"
+
+
 def read_mapped(path, boundary, endpoints, spare_cells):
     module = json.loads(Path(path).read_text())["modules"]["eco_cone"]
     bit_names = {}
@@ -252,13 +303,14 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the run-time Liberty and the patch")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lib", action="append", required=True, help="the kit's Liberty, once a file")
-    parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--gatesyn", default="gatesyn")
+    parser.add_argument("--eqcheck", default="eqcheck")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    script = Path(__file__).with_name("eco_patch.ys").resolve()
+    script = Path(__file__).with_name("eco_patch.tcl").resolve()
 
-    endpoints, spares, clusters = read_settings(args.settings)
+    endpoints, spares, clusters, threads = read_settings(args.settings)
     cells = read_liberty(args.lib)
     missing = [master for master in spares if master not in cells]
     if missing:
@@ -269,20 +321,14 @@ def main():
     endpoint_nets, cone, boundary = input_cone(endpoints, ports, instances, cells)
     print(f"cone of {len(endpoints)} endpoints: {len(cone)} cells, {len(boundary)} boundary inputs")
     boundary_names = write_cone(out / "cone.v", endpoint_nets, cone, boundary, instances)
-    write_liberty(out / "cone_cells.lib", "eco_cone_cells",
-                  [cells[master] for master in sorted({instances[name][0] for name in cone})])
+    cone_masters = sorted({instances[name][0] for name in cone})
+    write_liberty(out / "cone_cells.lib", "eco_cone_cells", [cells[master] for master in cone_masters])
     write_liberty(out / "spare_cells.lib", "eco_spare_cells", list(spare_gates.values()))
 
-    environment = dict(os.environ, TMPDIR="/tmp")
-    result = subprocess.run([args.yosys, "-q", "-l", "yosys.log", "-s", str(script)], cwd=out, env=environment,
-                            capture_output=True, text=True)
-    if result.returncode:
-        text = (result.stderr or result.stdout).strip()
-        if "ABC failed" in text:
-            fail(f"ABC found no mapping of the cone onto the spare gates {' '.join(spare_gates)} (see {out}/yosys.log)")
-        fail(f"Yosys failed on the cone (see {out}/yosys.log):\n{text[-2000:]}")
-
+    model_cells = [cells[master] for master in cone_masters if master not in spare_gates]
+    map_cone(args.gatesyn, script, out, threads, model_cells, spare_gates)
     lines, needed = read_mapped(out / "mapped.json", boundary_names, endpoints, spare_gates)
+    print(f"equivalence of the mapped cone: {prove(args.eqcheck, out, threads, len(endpoints))}")
     for master, count in sorted(needed.items()):
         if count > spares[master] * clusters:
             fail(f"the patch needs {count} {master}, and the {clusters} clusters hold {spares[master] * clusters}")

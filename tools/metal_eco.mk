@@ -7,7 +7,6 @@ metal-eco: eco-rtl $(ECO_BUILD)/design.json $(PNR_DIR)/12_eco.odb
 # The rules below serve the make of the ECO build, which names the base's layout folder.
 ifneq ($(BASE_PNR_DIR),)
 
-YOSYS          ?= yosys
 ECO_PATCH_DIR  := $(BUILD)/patch
 ECO_PATCH      := $(ECO_PATCH_DIR)/eco_patch.txt
 ECO_BASE_DB    := $(BASE_PNR_DIR)/12_eco.odb
@@ -17,13 +16,13 @@ ECO_LIBS       := $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_DIR)/lib/NLDM/asap7
 # The patch is rewritten only when its text changes, so a netlist synthesized again to the same
 # cone does not reroute the layout. The stamp records the run itself.
 $(ECO_PATCH): $(ECO_PATCH_DIR)/eco_patch.stamp ;
-$(ECO_PATCH_DIR)/eco_patch.stamp: $(NETLIST) flow/eco_patch.py flow/eco_patch.ys flow/settings.tcl
+$(ECO_PATCH_DIR)/eco_patch.stamp: $(NETLIST) flow/eco_patch.py flow/eco_patch.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	python3 flow/eco_patch.py --netlist $(NETLIST) --out $(@D) --yosys $(YOSYS) $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	python3 flow/eco_patch.py --netlist $(NETLIST) --out $(@D) --gatesyn $(SYNTH) --eqcheck $(EQUIV) $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	  > $(@D)/eco_patch.log 2>&1 || { grep -E "ERROR|Error" $(@D)/eco_patch.log | head -20; tail -5 $(@D)/eco_patch.log; exit 1; }; \
 	echo "eco_patch $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
-	@grep -E "^(cone|patch|  )" $(@D)/eco_patch.log
+	@grep -E "^(cone|equivalence|patch|  )" $(@D)/eco_patch.log
 	@touch $@
 
 # METAL ECO STAGE
