@@ -99,9 +99,10 @@ VIEW_MODES   := func shift
 VIEW_FILES   := $(VIEWS_DIR)/zcmp.gds $(VIEWS_DIR)/zcmp.lef \
                 $(VIEWS_DIR)/zcmp.v $(VIEWS_DIR)/zcmp_physical.v $(VIEWS_DIR)/zcmp_synth.v \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/zcmp_$(mode).sdc) \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/zcmp_$(corner).lib $(VIEWS_DIR)/zcmp_$(corner).spef)
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/zcmp_$(corner).lib $(VIEWS_DIR)/zcmp_shift_$(corner).lib \
+                                                 $(VIEWS_DIR)/zcmp_$(corner).spef)
 
-.PHONY: view-power check-handoff-sdc
+.PHONY: view-power check-handoff-sdc read-views
 views: $(VIEW_FILES) view-power
 
 $(VIEWS_DIR)/zcmp.gds: $(GDS)
@@ -127,8 +128,8 @@ $(VIEWS_DIR)/zcmp_%.sdc: constraints/zcmp_%.sdc constraints/zcmp_ports.tcl $(FIN
 	@grep -E "counts from|left out" $(VIEWS_DIR)/handoff_$*.log
 	@if grep -n -e '/opt/' -e 'source' $@; then echo "$@ still reads a file"; rm -f $@; exit 1; fi
 
-# The timing views are written against the functional hand-off SDC without the input driving cell.
-$(VIEWS_DIR)/sdc/zcmp_func.sdc: $(VIEWS_DIR)/zcmp_func.sdc
+# The timing views are written against each mode's hand-off SDC without the input driving cell.
+$(VIEWS_DIR)/sdc/zcmp_%.sdc: $(VIEWS_DIR)/zcmp_%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
@@ -141,10 +142,14 @@ view-power: $(FINAL_DB) $(VIEWS_DIR)/zcmp_TT.spef
 	@mkdir -p $(VIEWS_DIR)/power
 	cp $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)_power.rpt) $(VIEWS_DIR)/power/
 
+# The functional session of a corner also extracts its SPEF, which the shift session then reads.
 define corner_views
 $(VIEWS_DIR)/zcmp_$(1).lib $(VIEWS_DIR)/zcmp_$(1).spef &: $(FINAL_DB) flow/timing_views.tcl $(FLOW_COMMON) $(VIEWS_DIR)/sdc/zcmp_func.sdc
-	ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) ZCMP_CORNER=$(1) $$(call pnr_command,flow/timing_views.tcl) > $(VIEWS_DIR)/timing_$(1).log 2>&1 \
+	ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) ZCMP_CORNER=$(1) ZCMP_MODE=func $$(call pnr_command,flow/timing_views.tcl) > $(VIEWS_DIR)/timing_$(1).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(VIEWS_DIR)/timing_$(1).log | head -20; exit 1; }
+$(VIEWS_DIR)/zcmp_shift_$(1).lib: $(VIEWS_DIR)/zcmp_$(1).spef $(FINAL_DB) flow/timing_views.tcl $(FLOW_COMMON) $(VIEWS_DIR)/sdc/zcmp_shift.sdc
+	ZCMP_BUILD=$(PNR_DIR) ZCMP_VIEWS=$(VIEWS_DIR) ZCMP_CORNER=$(1) ZCMP_MODE=shift $$(call pnr_command,flow/timing_views.tcl) > $(VIEWS_DIR)/timing_shift_$(1).log 2>&1 \
+	  || { grep -E "ERROR|Error" $(VIEWS_DIR)/timing_shift_$(1).log | head -20; exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
@@ -173,6 +178,27 @@ check-handoff-sdc: $(foreach mode,$(VIEW_MODES),$(HANDOFF_SDC_DIR)/zcmp_$(mode).
 	         echo "HANDOFF SDC CHECK FAILED: $$(grep -c '^<' $(HANDOFF_CHECK_DIR)/difference_$$mode.txt) lines of $$mode differ"; exit 1; }; \
 	done
 	@echo "HANDOFF SDC CHECK PASSED: the hand-off SDC of $(VIEW_MODES) times as the block's own constraints do"
+
+# The small parent in tests/cases/ links the abstract with the Liberty of each mode at SS, TT and
+# FF, and times paths through the block's pins, with scan_en and test_mode held at 1 in shift.
+PARENT_VIEWS_DIR ?= $(VIEWS_DIR)
+PARENT_CHECK_DIR := $(BUILD)/checks/read_views
+read-views: $(PARENT_VIEWS_DIR)/zcmp.lef \
+            $(foreach corner,$(VIEW_CORNERS),$(PARENT_VIEWS_DIR)/zcmp_$(corner).lib $(PARENT_VIEWS_DIR)/zcmp_shift_$(corner).lib) \
+            scripts/read_views.tcl tests/cases/parent_top.v flow/settings.tcl
+	@mkdir -p $(PARENT_CHECK_DIR)
+	@rm -f $(PARENT_CHECK_DIR)/*
+	@for mode in $(VIEW_MODES); do \
+	  run=$(PARENT_CHECK_DIR)/parent_$$mode; \
+	  ZCMP_VIEWS=$(PARENT_VIEWS_DIR) ZCMP_READ=parent ZCMP_MODE=$$mode ZCMP_REPORT=$$run.rpt \
+	    $(call pnr_command,scripts/read_views.tcl) > $$run.log 2>&1 \
+	    || { grep -E -A 10 "READ VIEWS FAILED|ERROR|Error" $$run.log | head -20; \
+	         echo "READ VIEWS FAILED: the parent does not read the $$mode views, see $$run.log"; exit 1; }; \
+	  grep -q "^PARENT READ DONE" $$run.log && [ -s $$run.rpt ] \
+	    || { echo "READ VIEWS FAILED: $$run.log stops early or $$run.rpt is empty"; exit 1; }; \
+	  grep -E "^(Liberty|  scan arcs|u_zcmp)" $$run.log; \
+	done
+	@echo "READ VIEWS PASSED: the parent reads the abstract and the $(VIEW_MODES) Liberty at $(VIEW_CORNERS)"
 
 # CI FLOW
 # Synthesis through the stitched first placement, then equivalence of its netlist.
@@ -223,23 +249,20 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(VIEWS_DIR) $(GDS) $(BUILD)/zcmp.png $(ECO_BUILD)
 
 # SIGN-OFF
-# A clean rebuild of the base to GDS and the hand-off views, its sign-off and the project's own
-# checks, then the metal ECO on that base with its own sign-off and checks. Every step runs even
+# A clean rebuild to GDS and the hand-off views, its sign-off and the project's own checks.
+# signoff-eco serves a metal ECO on that base, when eco/ holds a patch. Every step runs even
 # when an earlier one fails.
 SIGNOFF_JOBS     ?= 8
 SIGNOFF_OUT      ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff/full
-PROJECT_CHECKS   ?= check-floorplan own-checks
+PROJECT_CHECKS   ?= check-floorplan own-checks read-views \
+                    register-gate-check register-gate-check-base register-gate-check-netlists
 ECO_CHECKS       ?= check-floorplan own-checks
-REGISTER_GATE_CHECKS ?= register-gate-check register-gate-check-base register-gate-check-netlists
 
 .PHONY: signoff-base signoff-eco
 signoff:
 	$(MAKE) clean
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) signoff-base
 
 signoff-base:
 	$(MAKE) views picture
@@ -252,7 +275,6 @@ signoff-eco: eco-views
 	status=0; \
 	$(SIGNOFF) run signoff/zcmp_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
-	for check in $(REGISTER_GATE_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Slack and limits alone, between layouts.
@@ -275,6 +297,7 @@ ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_
 
 eco-rtl: $(ECO_BUILD)/rtl/patched
 $(ECO_BUILD)/rtl/patched: $(RTL_FILES) $(ECO_PATCHES)
+	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch, so there is no metal ECO to build"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(RTL_FILES) $(@D)/
@@ -305,3 +328,4 @@ include tools/equiv.mk
 -include tools/gate_checks.mk
 -include tools/register_gate.mk
 -include tools/metal_eco.mk
+-include tools/diagnosis.mk

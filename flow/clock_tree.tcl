@@ -64,9 +64,160 @@ foreach corner {slow fast} {
 }
 puts "[llength $chain] buffers at the root of $balance_clock"
 
+# SCAN ORDER
+# The chains were stitched by location before the tree existed, so nearly every shift hop
+# joined flops on two leaf buffers and took the skew between them into its hold check. Each
+# chain keeps its flops and its ends, and its flops are taken leaf by leaf, the leaves in the
+# order in which the stitched chain first met them.
+# A hop may pass buffers that design repair put on a long or loaded output net. The trace
+# goes through them, and the buffers that only served a hop are removed afterwards.
+proc next_scan_pin {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL"} continue
+        if {[llength [$out getBTerms]]} {
+          if {[string match scan_out* [[lindex [$out getBTerms] 0] getName]]} { lappend found $iterm }
+          continue
+        }
+        lappend frontier $out
+        lappend ::hop_buffers $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_of {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  set head ""
+  while {1} {
+    set next [next_scan_pin $net]
+    if {[llength $next] != 1} { fail "chain $index forks or breaks after [llength $flops] flops" }
+    set inst [[lindex $next 0] getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      set port [[lindex [[[$inst findITerm Y] getNet] getBTerms] 0] getName]
+      if {$port ne "scan_out\[$index\]"} { fail "chain $index ends at $port" }
+      return [list $head $flops [lindex $next 0]]
+    }
+    if {$head eq ""} { set head [[lindex $next 0] getNet] }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+proc leaf_of {flop} { [[$flop findITerm CLK] getNet] getName }
+
+set stitched [dict create]
+set stream [open $build_dir/scan_chains.rpt]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^chain (\d+) clock (\S+) } $line -> index clock]} { dict set stitched $index $clock }
+}
+close $stream
+if {[dict size $stitched] != $scan_chains} { fail "$build_dir/scan_chains.rpt lists [dict size $stitched] chains" }
+set hop_buffers {}
+set lines {}
+set hops 0
+set leaf_hops 0
+for {set index 0} {$index < $scan_chains} {incr index} {
+  lassign [chain_of $index] head flops tail
+  set groups [dict create]
+  foreach flop $flops { dict lappend groups [leaf_of $flop] $flop }
+  set order [concat {*}[dict values $groups]]
+  if {[llength $order] != [llength $flops]} { fail "chain $index lost flops in its new order" }
+  set previous $head
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+  foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+    incr hops
+    if {[leaf_of $launch] eq [leaf_of $capture]} { incr leaf_hops }
+  }
+  set line [format "chain %d clock %-12s flops %5d first %s last %s" $index [dict get $stitched $index] [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  lappend lines $line
+}
+set record [open $build_dir/scan_chains.rpt w]
+puts $record [join $lines \n]
+close $record
+set removed 0
+foreach buffer [lsort -unique $hop_buffers] {
+  set out [[$buffer findITerm Y] getNet]
+  if {[llength [$out getITerms]] > 1 || [llength [$out getBTerms]]} continue
+  set in [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+  incr removed
+}
+puts "scan chains reordered: $leaf_hops of $hops hops stay on one leaf buffer, $removed hop buffers removed"
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Every SRAM input needs 50 ps of hold, and the SRAM's own clock gate and the buffer after it
+# put its clock pin behind the flops that feed it, so each input took two or three hold cells.
+# Each SRAM gate now takes its clock from the level of the tree that brings the clock pin
+# ahead of the register mean by the set lead. Setup into the SRAMs has over 200 ps to spare.
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
+      return [[$inst findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+set mean [mean_clock_arrival $balance_reference fast]
+set slow_mean [mean_clock_arrival $balance_reference slow]
+foreach pin [macro_clock_pins] {
+  set gate_net [[[ord::get_db_block] findInst [file dirname $pin]] findITerm [file tail $pin]]
+  set gate [tree_parent [$gate_net getNet]]
+  set icg ""
+  if {$gate ne ""} {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set icg [[$iterm getInst] findITerm CLK] }
+    }
+  }
+  if {$icg eq ""} { fail "$pin is not behind a clock gate and one buffer" }
+  set tried {}
+  set candidate [$icg getNet]
+  while {$candidate ne ""} {
+    $icg disconnect
+    $icg connect $candidate
+    estimate_parasitics -placement
+    set lead [expr {$mean - [clock_pin_arrival [sta::find_pin $pin] fast]}]
+    set slow_lead [expr {$slow_mean - [clock_pin_arrival [sta::find_pin $pin] slow]}]
+    if {$slow_lead <= $clock_macro_lead} { lappend tried [list [expr {abs($lead - $sram_clock_lead)}] $lead $candidate] }
+    if {$lead >= $sram_clock_lead} break
+    set candidate [tree_parent $candidate]
+  }
+  if {![llength $tried]} { fail "$pin leads the flops by over $clock_macro_lead ps at SS from every level" }
+  lassign [lindex [lsort -real -index 0 $tried] 0] miss lead chosen
+  if {$miss > $sram_clock_lead_tolerance} {
+    fail "$pin leads the register mean by [format %.1f $lead] ps at best, against [format %.0f $sram_clock_lead]"
+  }
+  $icg disconnect
+  $icg connect $chosen
+  estimate_parasitics -placement
+  puts [format "%-52s %+6.1f ps ahead of the mean from %s" $pin $lead [$chosen getName]]
+}
+
 # ARRIVALS
-# The tree builder balances the SRAM clock pins with the registers here, so they stay on
-# the tree and this checks that none is clocked ahead of the flops.
 lassign [report_clock_arrivals] port_offset macro_lead
 if {$macro_lead > $clock_macro_lead} { fail "an SRAM is clocked [format %.1f $macro_lead] ps ahead of the flops" }
 

@@ -17,9 +17,10 @@ puts "scan_en drives $fanout pins through its buffer tree"
 detailed_placement
 
 # TIMING
+# Hold waits for the tree. With ideal clocks it padded the SRAM and port inputs for skews
+# that the tree then changed, and the padding stayed.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring
 

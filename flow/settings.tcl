@@ -91,7 +91,6 @@ set place_seed 1
 
 # REPAIR
 set setup_margin 0
-set hold_margin 10
 set repair_max_utilization 75
 
 # TARGETS
@@ -105,8 +104,10 @@ set port_buffer_skip {clk s_axil_aclk scan_en test_mode}
 # CLOCK TREE
 set clock_layers {M4 M7}              ;# trunks; leaves take the signal layers
 set clock_wire_layer M5               ;# leaf estimate, where the platform figure is far too resistive
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# The tree builder took BUFx12f for over half of the tree and BUFx16f at the root of every
+# gated branch, and their internal power was 41% of the clock network's.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_cluster_size 24
 set clock_cluster_diameter 40.0
 set clock_max_skew 30                 ;# ps
@@ -116,17 +117,19 @@ set balance_reference clk
 set balance_buffer BUFx4_ASAP7_75t_R
 set balance_tolerance 5               ;# ps
 set balance_limit 24
-set clock_macro_lead 15               ;# ps an SRAM clock pin may arrive before the mean
+set sram_clock_lead 40                ;# ps at FF; SRAM inputs need 50 ps of hold
+set sram_clock_lead_tolerance 15
+set clock_macro_lead 130              ;# ps, at SS; setup into the SRAMs had 239 ps before the lead
 set port_register_skip {clk s_axil_aclk rst_n s_axil_aresetn scan_en test_mode scan_in* scan_out*}
 set clock_tree_setup_margin 0
-set clock_tree_hold_margin 4           ;# ps; the router's extraction met sign-off's fast-corner hold within 1 ps
+set clock_tree_hold_margin 8           ;# ps; the one hold round before the router
 
 # GLOBAL ROUTE
 set route_signal_layers {M2 M7}
 set route_layer_adjustments {M2 0.50 M3 0.30 M4-M7 0.20}
 set route_congestion_iterations 100
 set route_setup_margin 0
-set route_hold_margin 4
+set route_hold_margin -0.1            ;# ps; just under 0, so that ends that meet hold are not padded again
 
 # DETAILED ROUTE
 set detail_route_iterations 64
@@ -139,7 +142,7 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # ECO
 set shift_sdc constraints/zcmp_shift.sdc
 set eco_setup_margin 12               ;# ps; sign-off read setup between 10 ps worse and 7 ps better than the router's extraction
-set eco_hold_margin 1                 ;# ps; sign-off read hold within 1.3 ps of the router's extraction in three runs
+set eco_hold_margin 6                 ;# ps; sign-off read hold within 1.3 ps of the router's extraction in three runs
 set eco_shift_hold_margin 5           ;# ps; sign-off read the rst_n input 3.7 ps below the router's extraction
 set eco_hold_beyond 3
 set eco_rounds 3
@@ -155,10 +158,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set threads 8
 
 # METAL ECO
-# Pins whose input cones the change rewrites, named as in the synthesized netlist.
-set eco_endpoints {
-  u_control.u_axil_slave.u_register_gate.u_icg/ENA
-  u_control.u_axil_slave.gate_enable$_DFF_P_/D
-}
+# Pins whose input cones a patch in eco/ rewrites, named as in the synthesized netlist. Release
+# 1.2 has no patch.
+set eco_endpoints {}
 set eco_frozen_layers {V7 M8 V8 M9}   ;# shapes that a metal change may not touch
 if {[info exists ::env(ZCMP_THREADS)]} { set threads $::env(ZCMP_THREADS) }

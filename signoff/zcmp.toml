@@ -1,5 +1,5 @@
 # The feed points of the drop analysis are generated from the routed grid, see signoff/zcmp.bumps.toml.
-# The base layers of release 1.1 with their spare cells, built from rtl/.
+# Release 1.2, built from rtl/ with its spare cells.
 include = ["signoff/zcmp.limits.toml", "signoff/zcmp.bumps.toml", "signoff/zcmp_design.toml"]
 design = "design.json"
 

@@ -1,4 +1,4 @@
-# Release 1.1: the metal-only change of eco/register_gate.patch on the routed base of signoff/zcmp.toml.
+# A metal-only change of a patch in eco/ on the routed base of signoff/zcmp.toml.
 include = ["signoff/zcmp.limits.toml", "signoff/zcmp.bumps.toml", "signoff/zcmp_design.toml"]
 design = "build/eco/design.json"
 
