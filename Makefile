@@ -59,7 +59,7 @@ $(PNR_DIR)/$($(1)_db).odb: flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(2)
 	  || { grep -E "ERROR|Error" $(PNR_DIR)/$(1).log | head -20; tail -5 $(PNR_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
 endef
-$(eval $(call stage_rule,floorplan,$(NETLIST)))
+$(eval $(call stage_rule,floorplan,$(NETLIST) flow/pin_plan.txt))
 $(eval $(call stage_rule,pdn,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage_rule,scan_swap,$(PNR_DIR)/2_pdn.odb))
 $(eval $(call stage_rule,global_place,$(PNR_DIR)/3_scan_swap.odb))
@@ -91,6 +91,14 @@ $(GDS): $(FINAL_DB) flow/merge_gds.py
 	$(GDS_MERGE) flow/merge_gds.py --def $(FINAL_DEF) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
 	  --allow-empty 'fake.*' --top zcmp --out $@ 2>&1 | grep -v "No mapping for layer" | tee $(PNR_DIR)/merge_gds.log
+
+# PIN PLAN
+# The pins' places are written once from a placed layout and committed, so that the pins stay
+# where the parent has them when the netlist changes.
+.PHONY: pin-plan
+pin-plan:
+	@test -n "$(PIN_PLAN_DEF)" || { echo "name the layout: make pin-plan PIN_PLAN_DEF=file.def PIN_PLAN_SOURCE='its release'"; exit 1; }
+	python3 tools/pin_plan.py $(PIN_PLAN_DEF) --out flow/pin_plan.txt --source "$(PIN_PLAN_SOURCE)"
 
 # HAND-OFF VIEWS
 VIEWS_DIR    := $(BUILD)/views

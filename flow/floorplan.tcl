@@ -179,31 +179,24 @@ foreach row [$block getRows] {
 puts "$removed untapped row pieces removed"
 
 # PINS
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
-    }
-  }
-  return $names
+# The pins keep the places of release 1.1, to which the parent has routed. place_pins, run on a
+# changed netlist, moved 573 of them by a track or more.
+set stream [open [file join [file dirname [info script]] pin_plan.txt]]
+while {[gets $stream line] >= 0} {
+  if {[string match #* $line]} continue
+  lassign $line name layer x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { fail "the pin plan names $name, which is no port" }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  $pin setPlacementStatus PLACED
 }
-
-set edge_region [dict create \
-  west  left:* \
-  east  right:0-[format %.3f [expr {$keepout_bottom - 1.0}]] \
-  south bottom:* \
-  north top:0-[format %.3f [expr {[dbu $keepout_x1] - 1.0}]]]
-dict for {side patterns} $pin_sides {
-  set_io_pin_constraint -pin_names [ports_matching $patterns] -region [dict get $edge_region $side]
+close $stream
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
 }
-
-# Buses keep their bit order along the edge.
-foreach bus {s_axis_tile_tdata m_axis_data_tdata m_axis_meta_tdata s_axil_awaddr s_axil_wdata
-             s_axil_araddr s_axil_rdata scan_in scan_out} {
-  set bits [lsort -dictionary [ports_matching [list "$bus\\\[*"]]]
-  set_io_pin_constraint -group -order -pin_names $bits
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 3 -min_distance 2 -min_distance_in_tracks
+if {[llength $unplaced]} { fail "[llength $unplaced] ports have no place in the pin plan: [lrange $unplaced 0 9]" }
 
 save_stage 1_floorplan
