@@ -69,8 +69,8 @@ puts "[llength $chain] buffers at the root of $balance_clock"
 # joined flops on two leaf buffers and took the skew between them into its hold check. Each
 # chain keeps its flops and its ends, and its flops are taken leaf by leaf, the leaves in the
 # order in which the stitched chain first met them.
-# A hop may pass buffers that design repair put on a long or loaded output net. The trace
-# goes through them, and the buffers that only served a hop are removed afterwards.
+# A hop may pass buffers or inverter pairs that repair put on a long or loaded output net. The
+# trace goes through them, and those that only served a hop are removed afterwards.
 proc next_scan_pin {net} {
   set found {}
   set frontier [list $net]
@@ -82,7 +82,7 @@ proc next_scan_pin {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
-      } elseif {[string match BUF* $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out eq "NULL"} continue
         if {[llength [$out getBTerms]]} {
@@ -155,13 +155,19 @@ set record [open $build_dir/scan_chains.rpt w]
 puts $record [join $lines \n]
 close $record
 set removed 0
-foreach buffer [lsort -unique $hop_buffers] {
-  set out [[$buffer findITerm Y] getNet]
-  if {[llength [$out getITerms]] > 1 || [llength [$out getBTerms]]} continue
-  set in [[$buffer findITerm A] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $out
-  incr removed
+set left [lsort -unique $hop_buffers]
+set progress 1
+while {$progress} {
+  set progress 0
+  foreach buffer $left {
+    set out [[$buffer findITerm Y] getNet]
+    if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
+    odb::dbInst_destroy $buffer
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+    set left [lsearch -all -inline -exact -not $left $buffer]
+    incr removed
+    set progress 1
+  }
 }
 puts "scan chains reordered: $leaf_hops of $hops hops stay on one leaf buffer, $removed hop buffers removed"
 estimate_parasitics -placement
