@@ -117,9 +117,9 @@ set balance_reference clk
 set balance_buffer BUFx4_ASAP7_75t_R
 set balance_tolerance 5               ;# ps
 set balance_limit 24
-set sram_clock_lead 40                ;# ps at FF; SRAM inputs need 50 ps of hold
-set sram_clock_lead_tolerance 15
-set clock_macro_lead 130              ;# ps, at SS; setup into the SRAMs had 239 ps before the lead
+set sram_clock_lead 60                ;# ps ahead of the register mean at FF; SRAM inputs need 50 ps of hold
+set sram_clock_lead_tolerance 20
+set clock_macro_lead 160              ;# ps, at SS; setup into the SRAMs had 239 ps before the lead
 set port_register_skip {clk s_axil_aclk rst_n s_axil_aresetn scan_en test_mode scan_in* scan_out*}
 set clock_tree_setup_margin 0
 set clock_tree_hold_margin 8           ;# ps; the one hold round before the router
