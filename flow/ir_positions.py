@@ -18,7 +18,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 import bump_sources  # noqa: E402
 
 CONFIG = pathlib.Path("signoff/zcmp.toml")
-LIMITS = "signoff/zcmp.limits.toml"
+BUMPS = "signoff/zcmp.bumps.toml"
 LIMIT_PCT = 3.0
 DROP = re.compile(r"^([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)")
 
@@ -43,7 +43,10 @@ def write_case(out_dir, name, die, straps, pitch, pad, vdd, vss):
     include = [index for index, line in enumerate(lines) if line.startswith("include")]
     if len(include) != 1:
         raise SystemExit(f"{CONFIG}: expected one include line")
-    lines[include[0]] = f'include = ["{LIMITS}", "{bumps}"]'
+    files = re.findall(r'"([^"]+)"', lines[include[0]])
+    if BUMPS not in files:
+        raise SystemExit(f"{CONFIG}: the include line does not name {BUMPS}")
+    lines[include[0]] = "include = [" + ", ".join(f'"{bumps if name == BUMPS else name}"' for name in files) + "]"
     config = case_dir / "zcmp.toml"
     config.write_text("\n".join(lines) + "\n")
     return config
