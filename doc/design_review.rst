@@ -4,8 +4,10 @@ Design review
 Before design work the plan was checked against the requirements by working
 concrete cases through it. Each finding below came with a failing case, and
 the plan was changed for every one of them. Rows R11 to R15 come from a
-second reading of the changed plan, and rows R16 to R19 from a reading of
-the first signed-off layout as the parent would receive it. A test or run
+second reading of the changed plan, rows R16 to R19 from a reading of
+the first signed-off layout as the parent would receive it, and rows R22
+to R26 from the diagnosis of the release 1.1 base (ZCMP run record,
+release 1.2). A test or run
 marked open is not yet in the project.
 
 .. list-table::
@@ -220,3 +222,54 @@ marked open is not yet in the project.
        macro at a random address
      - ZCMP specification, Resets. The gate check's reset window covers the
        probed register-group gates only
+   * - R22
+     - In the 1.1 base, 1,952 hold cells (45% of 4,352) pad shift hops.
+       The chains were stitched by location before the tree, so only 3,241
+       of 10,496 hops joined flops on one leaf buffer, and the padded hops
+       saw the capture flop clocked 20 to 50 ps after the launch flop at FF
+     - medium
+     - After the tree, each chain keeps its flops and ends and is reordered
+       leaf by leaf (``flow/clock_tree.tcl``, SCAN ORDER). 8,997 hops stay on
+       one leaf, and 257 cells pad the rest
+     - ``make diagnosis``, ``make check-scan``, run signoff-11
+   * - R23
+     - 1,603 hold cells (2.6 a pin) pad 620 SRAM inputs. The SRAMs need
+       50 ps of hold, and each SRAM's port gate and the buffer after it put
+       its clock pin 20 to 50 ps after the flops that feed it. 776 of these
+       cells were put in before the tree against ideal clocks
+     - medium
+     - Each SRAM gate takes its clock from the level of the tree that brings
+       the SRAM 60 ps ahead of the register mean at FF (at most 160 ps at
+       SS), which setup into the SRAMs (239 ps or more) allows. Hold repair
+       waits for the tree. 6 cells pad SRAM inputs in 1.2
+     - ``make diagnosis``, ``flow/clock_tree.tcl`` (the lead is checked at
+       both corners), run signoff-11
+   * - R24
+     - Adding 1.1% spare cells moved SS setup slack from +28.8 to +91.1 ps
+       and SLVT from 7.5 to 10.0%. One SRAM input (the node stack's
+       ``wdata_in[22]``) could not meet hold within margin at global
+       route, its padding took 4.5 ps of setup, and the setup step that
+       followed resized 1,656 cells, 731 of them to a lower Vt. The slack
+       came from that step, not from the placement
+     - medium
+     - With the SRAM lead of R23 no SRAM input needs a conflicting pad, and
+       the global route round no longer pads ends that meet hold (margin
+       just under 0), so that step no longer runs
+     - ``make diagnosis`` (setup paths and cells by origin and Vt), run
+       signoff-11
+   * - R25
+     - The clock network drew 3.41 of the 14.50 mW of standard-cell power
+       in the 1.1 layout. Tree buffers took 1.39 mW of internal power, with
+       507 BUFx12f and a BUFx16f at the root of every gated branch
+     - low
+     - The tree is built of BUFx4 and BUFx8 with a BUFx12f root. The clock
+       network draws 3.23 mW in 1.2
+     - ``make clock-power``, run signoff-11
+   * - R26
+     - The hand-off set had Liberty views of the functional mode only, so a
+       parent could not time scan shift through the block
+     - low
+     - ``make views`` writes shift-mode views at SS, TT and FF from the
+       routed layout and the shift constraints, and the small parent netlist
+       reads both sets
+     - ``make read-views``, ZCMP integration notes, Timing views

@@ -185,8 +185,9 @@ Scan
   ``scan_en`` and ``test_mode`` at 1. ``scan_en`` also opens every clock
   gate.
 - Eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, each in one clock
-  domain, stitched by location after the first global placement. The
-  stitched netlist holds their order and length.
+  domain, stitched by location after the first global placement and
+  reordered leaf by leaf of the clock tree once the tree is built. The routed
+  netlist holds their order and length.
 - ``test_mode`` bypasses the two reset synchronizers, whose flops are the
   only unscanned ones.
 
@@ -196,16 +197,12 @@ chains. Use the netlist for any test of them.
 Hand-off views
 --------------
 
-The views of release 1.1 come from the metal ECO's layout (``13_metal_eco``),
-and ``make eco-views`` writes them into ``build/eco/views/``. ``make views``
-writes the same set from the base's routed database (``12_eco``) into
-``build/views/``. Release 1.1 differs from its base only in the signal
-layers M1 to M7 and vias V1 to V6, so both have the same outline, pins and
-grid. Their LEF abstracts differ in a few obstruction rectangles near the
-south edge, where rerouted nets run, and their netlists, parasitics and
-timing models differ at the AXI4-Lite slave. Against release 1.0 the base layers themselves changed,
-because the base now holds spare cells (ZCMP specification, Floorplan), so a
-parent takes every view of 1.1 afresh. ``make check-handoff-sdc`` times the routed netlist with its SPEF at
+The views of release 1.2 come from the routed layout (``12_eco``), and
+``make views`` writes them into ``build/views/``. Every layer of 1.2 is new
+against release 1.1: the register gate change is built in, the scan chains
+are in a new order and the clock tree is new, so a parent takes every view
+afresh. The outline, pins, pin order and grid are those of 1.1.
+``make check-handoff-sdc`` times the routed netlist with its SPEF at
 SS, TT and FF, once with the block's own constraints and once with the
 hand-off SDC of each mode, and fails unless every worst slack and every port's
 worst setup and hold slack agree.
@@ -224,7 +221,9 @@ worst setup and hold slack agree.
        core on M1 to M7 and over the grid straps on M8 and M9, and no shape in
        the keep-out on any layer
    * - ``zcmp_SS.lib``, ``zcmp_TT.lib``, ``zcmp_FF.lib``
-     - Timing models, one a corner
+     - Timing models of ``func`` mode, one a corner
+   * - ``zcmp_shift_SS.lib``, ``zcmp_shift_TT.lib``, ``zcmp_shift_FF.lib``
+     - Timing models of ``shift`` mode, one a corner
    * - ``zcmp.v``
      - Routed netlist with scan chains, without fill and tap cells
    * - ``zcmp_physical.v``
@@ -239,16 +238,60 @@ worst setup and hold slack agree.
        ``power/workload_power.rpt``
      - Power at TT with extracted parasitics
 
-Each Liberty is written in a session of its own corner from the functional
-hand-off SDC without its driving cell, so it reflects ``func`` mode with
-``scan_en`` and ``test_mode`` at 0 and lets the parent's own drivers apply.
-There is no model of shift mode. ``scan_en`` and ``test_mode`` have no arcs,
-and neither have the AXI4-Lite inputs that the logic does not use or its
-constant response bits. The models keep clock-to-output arcs to
-``scan_out``, which the functional constraints leave untimed, so the parent
-should set a false path to them in functional mode. Arcs that pass an SRAM
-rest on its typical-only view with a 10% derate at every corner, so they are
-estimates.
+Each Liberty is written in a session of its own corner and mode, from that
+mode's hand-off SDC without its driving cell, so that the parent's own
+drivers apply. The SPEF of a corner is extracted once, in the functional
+session, and the shift session reads it.
+
+Liberty views by mode
+~~~~~~~~~~~~~~~~~~~~~
+
+The parent times each of its modes with one set of views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Parent's mode
+     - ``scan_en``, ``test_mode``
+     - Liberty views
+   * - Functional
+     - 0, 0
+     - ``zcmp_SS.lib``, ``zcmp_TT.lib``, ``zcmp_FF.lib``
+   * - Scan capture
+     - 0, 0 or 1
+     - ``zcmp_SS.lib``, ``zcmp_TT.lib``, ``zcmp_FF.lib``
+   * - Scan shift
+     - 1, 1
+     - ``zcmp_shift_SS.lib``, ``zcmp_shift_TT.lib``, ``zcmp_shift_FF.lib``
+
+The functional views were written with both test pins at 0. They do not
+model the reset bypass of ``test_mode``, so in capture the reset pins must
+follow the rule given under Resets. The functional views keep
+clock-to-output arcs to ``scan_out``, which the functional constraints leave
+untimed, so the parent should set a false path to them in functional mode.
+
+The shift views were written with ``scan_en`` and ``test_mode`` held at 1 by
+case analysis, and the parent must hold both at 1 in its own shift
+constraints. Each ``scan_in`` bit has a setup and a hold arc and each
+``scan_out`` bit a clock-to-output arc, against the clock of its chain. The
+reset pins have hold arcs as well as setup arcs in these views, because the
+tester drives them in shift.
+
+In both modes ``scan_en`` and ``test_mode`` have no arcs, and neither have
+the AXI4-Lite inputs that the logic does not use or its constant response
+bits. Arcs that pass an SRAM rest on its typical-only view with a 10% derate
+at every corner, so they are estimates.
+
+``make read-views`` links the small parent ``tests/cases/parent_top.v``
+against the LEF and the Liberty of each mode at SS, TT and FF in laypnr. In
+shift it holds ``scan_en`` and ``test_mode`` at 1 on the block's pins and
+sets the 4.0 ns shift budget on the scan pins, which that parent leaves
+open. The target fails if a view file is missing or empty, if the LEF and a
+Liberty differ in a pin, if a shift view lacks an arc of any scan chain, if a
+view has an arc on ``scan_en`` or ``test_mode``, or if a path through the
+block's pins or a path report is missing. It does not judge slack, because
+the small parent has no clock tree.
 
 The clock pins carry the block's insertion delay as clock tree path arcs.
 The parent's tree must deliver ``clk`` to the block that much ahead of its

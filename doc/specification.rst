@@ -411,6 +411,27 @@ Because the clocks are in phase, a path between them is timed as a
 synchronous path with 1 ns of setup time and no synchronizer. The only
 synchronizers in the block are the two reset synchronizers.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built of BUFx4 and BUFx8 with a BUFx12f at each root, in leaf
+clusters of at most 24 sinks within 40 um, to a skew target of 30 ps. The
+``s_axil_aclk`` tree gets a chain of buffers at its root that brings its
+mean register arrival to within 5 ps of the core clock's at SS.
+
+The SRAMs are clocked ahead of the registers. Each SRAM port gate takes its
+clock from the level of the tree that puts the SRAM clock pin 60 ps (within
+20 ps) ahead of the register mean at FF, and no more than 160 ps ahead at
+SS. Every SRAM input needs 50 ps of hold, and with the lead the launching
+flop's clock-to-output covers most of it. Setup into the SRAMs had 239 ps
+or more before the lead, and the read paths gain what the inputs give.
+
+Once the tree is built, each scan chain keeps its flops and its two ends and
+is reordered leaf by leaf, so that nearly every shift hop sees the skew of
+one leaf net only. Hold is repaired first on the placed tree to 8 ps at FF,
+then at global route only where it fails, and on the routed layout to 6 ps
+in the functional mode and 5 ps in shift mode.
+
 Resets
 ------
 
