@@ -261,6 +261,7 @@ clean:
 # signoff-eco serves a metal ECO on that base, when eco/ holds a patch. Every step runs even
 # when an earlier one fails.
 SIGNOFF_JOBS     ?= 8
+SIGNOFF_ARGS     ?=                 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_OUT      ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff/full
 PROJECT_CHECKS   ?= check-floorplan own-checks read-views \
@@ -275,7 +276,7 @@ signoff:
 signoff-base:
 	$(MAKE) views picture
 	status=0; \
-	$(SIGNOFF) run signoff/zcmp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/zcmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

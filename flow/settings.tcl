@@ -142,7 +142,7 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # ECO
 set shift_sdc constraints/zcmp_shift.sdc
 set eco_setup_margin 12               ;# ps; sign-off read setup between 10 ps worse and 7 ps better than the router's extraction
-set eco_hold_margin 6                 ;# ps; sign-off read hold within 1.3 ps of the router's extraction in three runs
+set eco_hold_margin 8                 ;# ps; sign-off read a port input's hold 2.9 ps below the router's extraction
 set eco_shift_hold_margin 5           ;# ps; sign-off read the rst_n input 3.7 ps below the router's extraction
 set eco_hold_beyond 3
 set eco_rounds 3
