@@ -429,7 +429,7 @@ or more before the lead, and the read paths gain what the inputs give.
 Once the tree is built, each scan chain keeps its flops and its two ends and
 is reordered leaf by leaf, so that nearly every shift hop sees the skew of
 one leaf net only. Hold is repaired first on the placed tree to 8 ps at FF,
-then at global route only where it fails, and on the routed layout to 6 ps
+then at global route only where it fails, and on the routed layout to 8 ps
 in the functional mode and 5 ps in shift mode.
 
 Resets

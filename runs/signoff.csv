@@ -5,19 +5,19 @@ zcmp,bench_power_to_ns,3394.5
 zcmp,bench_scene_tile_cycles,10.97
 zcmp,bench_split_tile_cycles,12
 zcmp,bench_worst_tile_cycles,11.97
-zcmp,cell_area_um2,7823.07
+zcmp,cell_area_um2,7487.02
 zcmp,core_area_um2,19738.8
 zcmp,die_area_um2,22258
 zcmp,excepted_endpoints,20
 zcmp,exceptions,7
-zcmp,hold_slack_ns,0.00571
+zcmp,hold_slack_ns,0.004353
 zcmp,max_delays_ns,1
 zcmp,period_ns,1
-zcmp,power_mw,42.2432
-zcmp,setup_slack_ns,0.091099
-zcmp,synth_cells,36566
+zcmp,power_mw,41.3193
+zcmp,setup_slack_ns,0.02527
+zcmp,synth_cells,36446
 zcmp,timed_endpoints,44146
-zcmp,wire_length_um,416177
+zcmp,wire_length_um,440872
 zcmp_eco,bench_ingest_tile_cycles,7.94
 zcmp_eco,bench_power_from_ns,2735.5
 zcmp_eco,bench_power_to_ns,3394.5
