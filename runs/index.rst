@@ -217,3 +217,39 @@ the figure.
      - -
      - 0
      - 44,806 cells, 52.0%, 35 nets rerouted
+   * - `diag-1 <release_1_2.rst>`_
+     - 0af6a4a, 6a9eb98
+     - release 1.0 and the 1.1 base and layout rebuilt, read by make diagnosis and make clock-power
+     - +28.8, +91.1
+     - 0
+     - +6.4, +5.7
+     - -
+     - 0
+     - 3,810 and 4,352 hold cells
+   * - `trials 1 to 8 <release_1_2.rst>`_
+     - ed1d9f3 to 8bb8089
+     - whole flow per fix; trial 8 a sign-off with --record at 8bb8089, hold under the 5 ps aim
+     - +25.3 (trial 8)
+     - 0
+     - +4.0 (trial 8)
+     - -
+     - 0
+     - 633 to 1,735 hold cells
+   * - `signoff-11 <release_1_2.rst>`_
+     - 7e5a500
+     - make signoff SIGNOFF_ARGS=--record from a fresh clone: SIGNOFF PASS, figures recorded, every own check passes
+     - +25.3
+     - 0
+     - +4.4
+     - -
+     - 0
+     - 42,119 cells, 51.6%, 722 hold cells
+   * - `release-1.2 <release_1_2.rst>`_
+     - 7e5a500 with the figures of signoff-11
+     - whole sign-off with --release: SIGNOFF PASS, 29 passed, record compared
+     - +25.3
+     - 0
+     - +4.4
+     - -
+     - 0
+     - 42,119 cells, 51.6%
