@@ -3,9 +3,33 @@ SHELL := bash
 
 include tools/tools.mk
 
-BUILD     ?= build
+# SPEED GRADE
+# base is the 1.0 GHz grade and fast the 1.1 GHz grade, from one RTL and one set of stage scripts.
+# The period comes from the grade's table in flow/settings.tcl, and the 1.1 GHz grade builds into
+# build/fast: make GRADE=fast STAGE, or make signoff-fast and make views-fast.
+GRADE      ?= base
+CLK_PERIOD := $(shell sed -n 's/^set grade_period($(GRADE)) *\([0-9][0-9]*\).*/\1/p' flow/settings.tcl)
+ifeq ($(CLK_PERIOD),)
+$(error GRADE=$(GRADE) has no period in flow/settings.tcl)
+endif
+CLK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CLK_PERIOD) / 1000 }')
+export ZCMP_GRADE := $(GRADE)
+export ZCMP_CLK_PERIOD := $(CLK_PERIOD)
+BASE_BUILD := build
+GRADE_BUILD_base := $(BASE_BUILD)
+GRADE_BUILD_fast := $(BASE_BUILD)/fast
+SIGNOFF_CONFIG_base := signoff/zcmp.toml
+SIGNOFF_CONFIG_fast := signoff/zcmp_fast.toml
+
+BUILD     ?= $(GRADE_BUILD_$(GRADE))
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(GRADE))
 DESIGN_JSON ?= design.json
+# The 1.1 GHz grade's sign-off reads design.json with the grade's clock periods, so that it runs
+# the bench at the grade's period.
+GRADE_DESIGN_base := design.json
+GRADE_DESIGN_fast := $(GRADE_BUILD_fast)/design.json
+GRADE_DESIGN := $(GRADE_DESIGN_$(GRADE))
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR   := $(BUILD)/pnr
 NETLIST   := $(SYNTH_DIR)/synth.v
@@ -189,24 +213,32 @@ check-handoff-sdc: $(foreach mode,$(VIEW_MODES),$(HANDOFF_SDC_DIR)/zcmp_$(mode).
 
 # The small parent in tests/cases/ links the abstract with the Liberty of each mode at SS, TT and
 # FF, and times paths through the block's pins, with scan_en and test_mode held at 1 in shift.
-PARENT_VIEWS_DIR ?= $(VIEWS_DIR)
+# Each grade's views are read with that grade's period, and a grade's views are built first when
+# missing. The 1.0 GHz grade's sign-off reads its own views alone.
+READ_VIEW_GRADES ?= base fast
 PARENT_CHECK_DIR := $(BUILD)/checks/read_views
-read-views: $(PARENT_VIEWS_DIR)/zcmp.lef \
-            $(foreach corner,$(VIEW_CORNERS),$(PARENT_VIEWS_DIR)/zcmp_$(corner).lib $(PARENT_VIEWS_DIR)/zcmp_shift_$(corner).lib) \
-            scripts/read_views.tcl tests/cases/parent_top.v flow/settings.tcl
+read-views: scripts/read_views.tcl tests/cases/parent_top.v flow/settings.tcl
 	@mkdir -p $(PARENT_CHECK_DIR)
 	@rm -f $(PARENT_CHECK_DIR)/*
-	@for mode in $(VIEW_MODES); do \
-	  run=$(PARENT_CHECK_DIR)/parent_$$mode; \
-	  ZCMP_VIEWS=$(PARENT_VIEWS_DIR) ZCMP_READ=parent ZCMP_MODE=$$mode ZCMP_REPORT=$$run.rpt \
-	    $(call pnr_command,scripts/read_views.tcl) > $$run.log 2>&1 \
-	    || { grep -E -A 10 "READ VIEWS FAILED|ERROR|Error" $$run.log | head -20; \
-	         echo "READ VIEWS FAILED: the parent does not read the $$mode views, see $$run.log"; exit 1; }; \
-	  grep -q "^PARENT READ DONE" $$run.log && [ -s $$run.rpt ] \
-	    || { echo "READ VIEWS FAILED: $$run.log stops early or $$run.rpt is empty"; exit 1; }; \
-	  grep -E "^(Liberty|  scan arcs|u_zcmp)" $$run.log; \
+	@for grade in $(READ_VIEW_GRADES); do \
+	  views=$$(case $$grade in base) echo $(GRADE_BUILD_base)/views;; fast) echo $(GRADE_BUILD_fast)/views;; \
+	          *) echo "READ VIEWS FAILED: no grade $$grade" >&2; exit 1;; esac) || exit 1; \
+	  $(MAKE) --no-print-directory GRADE=$$grade BUILD=$$(dirname $$views) \
+	    $$views/zcmp.lef $(foreach corner,$(VIEW_CORNERS),$$views/zcmp_$(corner).lib $$views/zcmp_shift_$(corner).lib) \
+	    || { echo "READ VIEWS FAILED: the $$grade grade's views do not build"; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    run=$(PARENT_CHECK_DIR)/parent_$${grade}_$$mode; \
+	    env -u ZCMP_CLK_PERIOD ZCMP_GRADE=$$grade ZCMP_VIEWS=$$views ZCMP_READ=parent ZCMP_MODE=$$mode ZCMP_REPORT=$$run.rpt \
+	      $(call pnr_command,scripts/read_views.tcl) > $$run.log 2>&1 \
+	      || { grep -E -A 10 "READ VIEWS FAILED|ERROR|Error" $$run.log | head -20; \
+	           echo "READ VIEWS FAILED: the parent does not read the $$grade grade's $$mode views, see $$run.log"; exit 1; }; \
+	    grep -q "^PARENT READ DONE" $$run.log && [ -s $$run.rpt ] \
+	      || { echo "READ VIEWS FAILED: $$run.log stops early or $$run.rpt is empty"; exit 1; }; \
+	    echo "$$grade grade, $$mode views:"; \
+	    grep -E "^(Liberty|  scan arcs|u_zcmp)" $$run.log; \
+	  done; \
 	done
-	@echo "READ VIEWS PASSED: the parent reads the abstract and the $(VIEW_MODES) Liberty at $(VIEW_CORNERS)"
+	@echo "READ VIEWS PASSED: the parent reads the abstract and the $(VIEW_MODES) Liberty at $(VIEW_CORNERS) of grades $(READ_VIEW_GRADES)"
 
 # CI FLOW
 # Synthesis through the stitched first placement, then equivalence of its netlist.
@@ -240,15 +272,15 @@ bump-sources: $(FINAL_DB) flow/bump_sources.py
 IR_JOBS  ?= 4
 IR_CORES ?= 3
 ir-positions: $(FINAL_DB) flow/ir_positions.py flow/bump_sources.py
-	python3 flow/ir_positions.py $(FINAL_DEF) $(BUILD)/ir_positions 50 16 12.5 $(IR_JOBS) $(IR_CORES) $(IR_CASES)
+	python3 flow/ir_positions.py --config $(SIGNOFF_CONFIG) $(FINAL_DEF) $(BUILD)/ir_positions 50 16 12.5 $(IR_JOBS) $(IR_CORES) $(IR_CASES)
 
 # The README's picture is committed, so it is drawn small from the routed layout.
 readme-picture: $(FINAL_DB) flow/picture.tcl
 	ZCMP_DEF=$(FINAL_DEF) ZCMP_IMAGE=$(realpath .)/doc/images/zcmp_layout.png ZCMP_IMAGE_WIDTH=640 \
 	  $(call viewer_command,flow/picture.tcl) > $(PNR_DIR)/readme_picture.log 2>&1
 
-early: $(PNR_DIR)/6_detail_place.odb
-	$(SIGNOFF) run signoff/zcmp.toml --early $(PNR_DIR)/6_detail_place.def
+early: $(PNR_DIR)/6_detail_place.odb $(GRADE_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_detail_place.def
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
@@ -264,21 +296,48 @@ SIGNOFF_JOBS     ?= 8
 SIGNOFF_ARGS     ?=                 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_OUT      ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff/full
-PROJECT_CHECKS   ?= check-floorplan own-checks read-views \
-                    register-gate-check register-gate-check-base register-gate-check-netlists
+# The register gate checks read the RTL, which both grades share, so they run with the base.
+PROJECT_CHECKS_base := check-floorplan own-checks read-views \
+                       register-gate-check register-gate-check-base register-gate-check-netlists
+PROJECT_CHECKS_fast := check-floorplan own-checks read-views
+PROJECT_CHECKS   ?= $(PROJECT_CHECKS_$(GRADE))
 ECO_CHECKS       ?= check-floorplan own-checks
+SIGNOFF_VARS_base :=
+SIGNOFF_VARS_fast := -D grade_build=$(BUILD)
+SIGNOFF_VARS     := $(SIGNOFF_VARS_$(GRADE))
+READ_VIEWS_base  := READ_VIEW_GRADES=base
+READ_VIEWS_fast  := READ_VIEW_GRADES="base fast"
 
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base signoff-eco signoff-fast views-fast
 signoff:
 	$(MAKE) clean
 	$(MAKE) signoff-base
 
-signoff-base:
+# The 1.1 GHz grade's sign-off holds its pins and outline to the 1.0 GHz grade's routed layout,
+# which is built first when it is missing.
+signoff-base: $(GRADE_DESIGN)
+	$(if $(filter fast,$(GRADE)),$(MAKE) GRADE=base BUILD=$(BASE_BUILD) eco)
 	$(MAKE) views picture
 	status=0; \
-	$(SIGNOFF) run signoff/zcmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check $(READ_VIEWS_$(GRADE)) || status=1; done; \
 	exit $$status
+
+signoff-fast:
+	$(MAKE) GRADE=fast signoff
+
+views-fast:
+	$(MAKE) GRADE=fast views
+
+# The 1.1 GHz grade's design description: design.json with the grade's clock periods.
+$(GRADE_DESIGN_fast): design.json flow/settings.tcl
+	@mkdir -p $(@D)
+	python3 -c "import json, sys; d = json.load(open('design.json')); \
+	  [c.update(period_ns=f * $(CLK_PERIOD) / 1000, target_ns=f * $(CLK_PERIOD) / 1000) \
+	   for c, f in zip(d['clocks'], (1, 2))]; \
+	  assert [c['port'] for c in d['clocks']] == ['clk', 's_axil_aclk']; \
+	  json.dump(d, open('$@', 'w'), indent=2)"
+	grep -A2 '"port"' $@
 
 signoff-eco: eco-views
 	status=0; \
@@ -287,8 +346,8 @@ signoff-eco: eco-views
 	exit $$status
 
 # Slack and limits alone, between layouts.
-signoff-slack: $(FINAL_DB)
-	$(SIGNOFF) run signoff/zcmp.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/slack
+signoff-slack: $(FINAL_DB) $(GRADE_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/slack
 
 # METAL ECO
 # The base layers are those of the RTL in rtl/. A functional change after them is a patch in eco/,

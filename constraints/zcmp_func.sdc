@@ -1,9 +1,18 @@
+# SPEED GRADE
+# The core clock period in ps is the grade's: 1000 for the 1.0 GHz grade and 909 for the 1.1 GHz
+# grade. flow/settings.tcl sets ZCMP_CLK_PERIOD for the grade that it builds, and each grade's
+# sign-off configuration sets it for its modes. The port budgets below stay in ps in both grades.
+if {![info exists ::env(ZCMP_CLK_PERIOD)] || ![string is integer -strict $::env(ZCMP_CLK_PERIOD)]} {
+  error "zcmp_func.sdc: ZCMP_CLK_PERIOD must give the grade's core clock period in ps"
+}
+set clk_period $::env(ZCMP_CLK_PERIOD)
+
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The parent makes s_axil_aclk by dividing clk by two, so its rising edge comes with every
 # other clk edge and the two domains are timed as one synchronous pair.
-create_clock -name s_axil_aclk -period 2000 -waveform {0 1000} [get_ports s_axil_aclk]
+create_clock -name s_axil_aclk -period [expr {2 * $clk_period}] -waveform [list 0 $clk_period] [get_ports s_axil_aclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -47,7 +56,7 @@ set_output_delay {*}$axil_outside -min 0    $axil_outputs
 # RESETS
 # Both resets are asynchronous and enter through two-stage synchronizers, so the wire to the
 # first stage is bounded by one core period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # TEST PORTS

@@ -4,8 +4,9 @@
 The VDD and VSS arrays keep their pitch and pad size and move together across one pitch in
 x and y. A rail's drop depends on its own feed points only, so the set also covers every
 relative placement of the two arrays on the same step grid.
-Usage: ir_positions.py DEF OUT_DIR PITCH PAD STEP JOBS CORES [CASE ...]
-Named cases (such as x37p5_y0) run alone, for a quick look at a changed grid.
+Usage: ir_positions.py [--config CONFIG] DEF OUT_DIR PITCH PAD STEP JOBS CORES [CASE ...]
+CONFIG is the grade's sign-off configuration (default signoff/zcmp.toml). Named cases (such as
+x37p5_y0) run alone, for a quick look at a changed grid.
 """
 import concurrent.futures
 import json
@@ -18,6 +19,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 import bump_sources  # noqa: E402
 
 CONFIG = pathlib.Path("signoff/zcmp.toml")
+if len(sys.argv) > 2 and sys.argv[1] == "--config":
+    CONFIG = pathlib.Path(sys.argv[2])
+    del sys.argv[1:3]
 BUMPS = "signoff/zcmp.bumps.toml"
 LIMIT_PCT = 3.0
 DROP = re.compile(r"^([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)")
@@ -47,7 +51,7 @@ def write_case(out_dir, name, die, straps, pitch, pad, vdd, vss):
     if BUMPS not in files:
         raise SystemExit(f"{CONFIG}: the include line does not name {BUMPS}")
     lines[include[0]] = "include = [" + ", ".join(f'"{bumps if name == BUMPS else name}"' for name in files) + "]"
-    config = case_dir / "zcmp.toml"
+    config = case_dir / CONFIG.name
     config.write_text("\n".join(lines) + "\n")
     return config
 

@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] common.tcl]
 # DECISION LOOP PATHS
 # The two halves of the evaluator's loop, on the final layout at SS with its parasitics: the lane
 # checks into the registered decisions, and the decisions into the issue registers.
+# The clocks are propagated through the routed tree, as at sign-off. Without the flag the
+# constraints keep them ideal, which read the loop up to 90 ps better than sign-off at 909 ps.
+set ::clock_tree_built 1
 open_stage $final_stage
 read_spef -corner slow $::env(ZCMP_SPEF)
 set report $build_dir/loop_paths.rpt

@@ -9,6 +9,24 @@ set macro_masters {fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32}
 set vt_flavours {RVT LVT SLVT}
 set corner_tags {slow SS fast FF}
 
+# SPEED GRADE
+# One RTL and one set of stage scripts build two grades of the block in the same footprint and
+# pins: base, the 1.0 GHz grade, and fast, the 1.1 GHz grade. make names the grade in ZCMP_GRADE
+# (GRADE=fast builds into build/fast), and the grade's settings that differ from the base's are
+# set at the end of this file. The core clock period in ps reaches the SDC as ZCMP_CLK_PERIOD;
+# the Makefile reads the table below for the tools that read the SDC without this file.
+set grade_period(base) 1000
+set grade_period(fast) 909
+if {![info exists ::env(ZCMP_GRADE)] || ![info exists grade_period($::env(ZCMP_GRADE))]} {
+  error "settings.tcl: ZCMP_GRADE must name a grade: [lsort [array names grade_period]]"
+}
+set grade $::env(ZCMP_GRADE)
+if {[info exists ::env(ZCMP_CLK_PERIOD)] && $::env(ZCMP_CLK_PERIOD) != $grade_period($grade)} {
+  error "settings.tcl: ZCMP_CLK_PERIOD is $::env(ZCMP_CLK_PERIOD) ps, but grade $grade runs at $grade_period($grade) ps"
+}
+set ::env(ZCMP_CLK_PERIOD) $grade_period($grade)
+set clk_period $grade_period($grade)
+
 # CONSTRAINTS
 set func_sdc constraints/zcmp_func.sdc
 
@@ -163,3 +181,8 @@ set threads 8
 set eco_endpoints {}
 set eco_frozen_layers {V7 M8 V8 M9}   ;# shapes that a metal change may not touch
 if {[info exists ::env(ZCMP_THREADS)]} { set threads $::env(ZCMP_THREADS) }
+
+# THE 1.1 GHZ GRADE
+# The settings that differ from the 1.0 GHz grade's, each with its reason.
+if {$grade eq "fast"} {
+}

@@ -128,8 +128,8 @@ if {$step eq "parent"} {
 
   # Parent constraints
   if {$mode eq "func"} {
-    create_clock -name clk -period 1000 [get_ports clk]
-    create_clock -name s_axil_aclk -period 2000 [get_ports axil_clk]
+    create_clock -name clk -period $clk_period [get_ports clk]
+    create_clock -name s_axil_aclk -period [expr {2 * $clk_period}] [get_ports axil_clk]
   } else {
     create_clock -name clk -period 10000 [get_ports clk]
     create_clock -name s_axil_aclk -period 10000 [get_ports axil_clk]

@@ -1,16 +1,11 @@
-# The implementation's part of both sign-off configurations, signoff/zcmp.toml and signoff/zcmp_eco.toml.
+# The implementation's part of every sign-off configuration: signoff/zcmp.toml and signoff/zcmp_eco.toml
+# of the 1.0 GHz grade, and signoff/zcmp_fast.toml of the 1.1 GHz grade.
 
 # s_axil_aclk is the parent's in-phase divide-by-two of clk.
 related_clocks = [["clk", "s_axil_aclk"]]
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/zcmp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/zcmp_shift.sdc"]
+# The modes, which carry the grade's core clock period, are in signoff/zcmp_modes.toml (1.0 GHz)
+# and signoff/zcmp_fast_modes.toml (1.1 GHz).
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The specification budgets the scan ports in shift mode only. In functional mode scan_en holds

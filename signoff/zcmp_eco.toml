@@ -1,5 +1,5 @@
 # A metal-only change of a patch in eco/ on the routed base of signoff/zcmp.toml.
-include = ["signoff/zcmp.limits.toml", "signoff/zcmp.bumps.toml", "signoff/zcmp_design.toml"]
+include = ["signoff/zcmp.limits.toml", "signoff/zcmp.bumps.toml", "signoff/zcmp_design.toml", "signoff/zcmp_modes.toml"]
 design = "build/eco/design.json"
 
 [files]

@@ -95,7 +95,7 @@ check-scan-verilator: $(call flow_db,$(SCAN_NETLIST)) scripts/check_scan_chains.
 POWER_RUNS := idle quarter workload
 POWER_DIR   = $(CHECKS_DIR)/power
 power_sim   = $(SIM) sim --threads $(CHECK_THREADS) --top zcmp_tb -v $(CHECK_CELLS) $(CHECK_GATE_MODELS) $(CHECK_MACRO_MODELS) \
-              $(POWER_STAGE).v tb/zcmp_tb.sv tb/zcmp_power_dump.sv +period_ns=1 +seed=1
+              $(POWER_STAGE).v tb/zcmp_tb.sv tb/zcmp_power_dump.sv +period_ns=$(CLK_PERIOD_NS) +seed=1
 
 # The runs leave a stamp named after their stage, so the views and the own checks share them.
 POWER_STAMP = $(POWER_DIR)/$(notdir $(POWER_STAGE)).runs
