@@ -129,12 +129,7 @@ set hop_buffers {}
 set lines {}
 set hops 0
 set leaf_hops 0
-for {set index 0} {$index < $scan_chains} {incr index} {
-  lassign [chain_of $index] head flops tail
-  set groups [dict create]
-  foreach flop $flops { dict lappend groups [leaf_of $flop] $flop }
-  set order [concat {*}[dict values $groups]]
-  if {[llength $order] != [llength $flops]} { fail "chain $index lost flops in its new order" }
+proc stitch {head order tail} {
   set previous $head
   foreach flop $order {
     set si [$flop findITerm SI]
@@ -144,6 +139,15 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
   $tail disconnect
   $tail connect $previous
+}
+
+for {set index 0} {$index < $scan_chains} {incr index} {
+  lassign [chain_of $index] head flops tail
+  set groups [dict create]
+  foreach flop $flops { dict lappend groups [leaf_of $flop] $flop }
+  set order [concat {*}[dict values $groups]]
+  if {[llength $order] != [llength $flops]} { fail "chain $index lost flops in its new order" }
+  stitch $head $order $tail
   foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
     incr hops
     if {[leaf_of $launch] eq [leaf_of $capture]} { incr leaf_hops }
@@ -221,6 +225,119 @@ foreach pin [macro_clock_pins] {
   $icg connect $chosen
   estimate_parasitics -placement
   puts [format "%-52s %+6.1f ps ahead of the mean from %s" $pin $lead [$chosen getName]]
+}
+
+# PORT REGISTER CLOCKS
+# Port budgets count from the mean register arrival, and the registers behind the ports must
+# stay within 5% of the period of it. A gated branch of port registers (the ingest's data
+# register) comes out late by its gate and subtree, so at the 1.1 GHz grade its gate takes its
+# clock from the level of the tree that brings the branch nearest the mean at SS. The grade
+# sets the offset that starts the move; the 1.0 GHz grade moves no gate.
+proc gate_of {pin} {
+  set net [[[[ord::get_db_block] findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+  while {$net ne ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] findITerm CLK]
+      }
+    }
+    set net [tree_parent $net]
+  }
+  return ""
+}
+
+proc branch_offsets {pins mean} {
+  set offsets {}
+  foreach pin $pins { lappend offsets [expr {[clock_pin_arrival [sta::find_pin $pin] slow] - $mean}] }
+  return [lsort -real $offsets]
+}
+
+if {$port_clock_late ne ""} {
+  set slow_mean [mean_clock_arrival $balance_reference slow]
+  set branches [dict create]
+  set registers [port_registers]
+  foreach pin $registers {
+    if {$balance_reference ni [get_full_name [get_property [sta::find_pin $pin] clocks]]} continue
+    set arrival [clock_pin_arrival [sta::find_pin $pin] slow]
+    if {$arrival eq "" || $arrival - $slow_mean <= $port_clock_late} continue
+    set gate [gate_of $pin]
+    if {$gate ne ""} { dict set branches [[$gate getInst] getName] 1 }
+  }
+  foreach name [dict keys $branches] {
+    set gate [[[ord::get_db_block] findInst $name] findITerm CLK]
+    set pins [lmap pin $registers { expr {[gate_of $pin] eq $gate ? $pin : [continue]} }]
+    set tried {}
+    set candidate [$gate getNet]
+    while {$candidate ne ""} {
+      $gate disconnect
+      $gate connect $candidate
+      estimate_parasitics -placement
+      set offsets [branch_offsets $pins $slow_mean]
+      set worst [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets end]))}]
+      lappend tried [list $worst [lindex $offsets 0] [lindex $offsets end] $candidate]
+      if {[lindex $offsets end] <= $port_clock_late} break
+      set candidate [tree_parent $candidate]
+    }
+    lassign [lindex [lsort -real -index 0 $tried] 0] worst low high chosen
+    if {$worst >= 0.05 * $clk_period} {
+      fail "the port registers behind $name sit [format %.1f $low] to [format %+.1f $high] ps about the mean at best"
+    }
+    $gate disconnect
+    $gate connect $chosen
+    estimate_parasitics -placement
+    puts [format "%-40s %4d port registers %+6.1f to %+6.1f ps about the mean from %s" $name [llength $pins] $low $high [$chosen getName]]
+  }
+}
+
+# SCAN ENDS
+# The scan inputs count as ports at sign-off, so at the 1.1 GHz grade a chain whose first or
+# last leaf sits more than scan_end_late ps from the mean at SS, once the gates above have
+# moved, starts or ends on the leaf nearest the mean instead.
+proc leaf_offset {flops mean} {
+  set arrival [clock_pin_arrival [sta::find_pin [[lindex $flops 0] getName]/CLK] slow]
+  if {$arrival eq ""} { return 1e9 }
+  expr {abs($arrival - $mean)}
+}
+
+if {$scan_end_late ne ""} {
+  set moved_ends 0
+  set lines {}
+  for {set index 0} {$index < $scan_chains} {incr index} {
+    lassign [chain_of $index] head flops tail
+    set clock [dict get $stitched $index]
+    set mean [mean_clock_arrival $clock slow]
+    set groups [dict create]
+    foreach flop $flops { dict lappend groups [leaf_of $flop] $flop }
+    set leaves [dict keys $groups]
+    set first_late [expr {[leaf_offset [dict get $groups [lindex $leaves 0]] $mean] > $scan_end_late}]
+    set last_late [expr {[leaf_offset [dict get $groups [lindex $leaves end]] $mean] > $scan_end_late}]
+    if {[dict size $groups] > 2 && ($first_late || $last_late)} {
+      set offsets [lsort -real -index 1 [lmap {leaf members} $groups { list $leaf [leaf_offset $members $mean] }]]
+      if {$first_late} {
+        set first [lindex $offsets 0 0]
+        set groups [dict merge [dict create $first [dict get $groups $first]] $groups]
+        incr moved_ends
+      }
+      if {$last_late} {
+        set last [lindex [lsearch -inline -not -index 0 $offsets [lindex [dict keys $groups] 0]] 0]
+        set members [dict get $groups $last]
+        dict unset groups $last
+        dict set groups $last $members
+        incr moved_ends
+      }
+      set order [concat {*}[dict values $groups]]
+      if {[llength $order] != [llength $flops]} { fail "chain $index lost flops in its new ends" }
+      stitch $head $order $tail
+      set flops $order
+    }
+    lappend lines [format "chain %d clock %-12s flops %5d first %s last %s" $index $clock [llength $flops] \
+                     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  }
+  set record [open $build_dir/scan_chains.rpt w]
+  puts $record [join $lines \n]
+  close $record
+  puts "$moved_ends scan chain ends moved to leaves within $scan_end_late ps of the mean"
+  estimate_parasitics -placement
 }
 
 # ARRIVALS

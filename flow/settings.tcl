@@ -138,6 +138,8 @@ set balance_limit 24
 set sram_clock_lead 60                ;# ps ahead of the register mean at FF; SRAM inputs need 50 ps of hold
 set sram_clock_lead_tolerance 20
 set clock_macro_lead 160              ;# ps, at SS; setup into the SRAMs had 239 ps before the lead
+set port_clock_late {}                ;# ps after the mean at SS that moves a port register's gate up the tree
+set scan_end_late {}                  ;# ps from the mean at SS that moves a chain's end to another leaf
 set port_register_skip {clk s_axil_aclk rst_n s_axil_aresetn scan_en test_mode scan_in* scan_out*}
 set clock_tree_setup_margin 0
 set clock_tree_hold_margin 8           ;# ps; the one hold round before the router
@@ -185,4 +187,10 @@ if {[info exists ::env(ZCMP_THREADS)]} { set threads $::env(ZCMP_THREADS) }
 # THE 1.1 GHZ GRADE
 # The settings that differ from the 1.0 GHz grade's, each with its reason.
 if {$grade eq "fast"} {
+  # Sign-off holds port registers within 45.5 ps of the mean at 0.909 ns, and the ingest's
+  # data register sat 51.5 ps after it on the grade's first layout. Branches between 20 and
+  # 35 ps late stay, because moving the output registers' gate up took 190 more hold cells.
+  set port_clock_late 35
+  # The first flops of chains 1 and 2 sat 50 ps after the mean, behind nested gates.
+  set scan_end_late 25
 }
