@@ -275,8 +275,10 @@ ir-positions: $(FINAL_DB) flow/ir_positions.py flow/bump_sources.py
 	python3 flow/ir_positions.py --config $(SIGNOFF_CONFIG) $(FINAL_DEF) $(BUILD)/ir_positions 50 16 12.5 $(IR_JOBS) $(IR_CORES) $(IR_CASES)
 
 # The README's picture is committed, so it is drawn small from the routed layout.
+README_PICTURE_base := doc/images/zcmp_layout.png
+README_PICTURE_fast := doc/images/zcmp_fast_layout.png
 readme-picture: $(FINAL_DB) flow/picture.tcl
-	ZCMP_DEF=$(FINAL_DEF) ZCMP_IMAGE=$(realpath .)/doc/images/zcmp_layout.png ZCMP_IMAGE_WIDTH=640 \
+	ZCMP_DEF=$(FINAL_DEF) ZCMP_IMAGE=$(realpath .)/$(README_PICTURE_$(GRADE)) ZCMP_IMAGE_WIDTH=640 \
 	  $(call viewer_command,flow/picture.tcl) > $(PNR_DIR)/readme_picture.log 2>&1
 
 early: $(PNR_DIR)/6_detail_place.odb $(GRADE_DESIGN)

@@ -13,11 +13,11 @@ Clocks
 
 The parent supplies both clocks:
 
-- ``clk`` at 1.0 GHz.
-- ``s_axil_aclk`` at 500 MHz, a synchronous divide-by-two of ``clk`` made
-  outside the block. Its rising edges must coincide with every other rising
-  edge of ``clk`` at the block's pins.
-- In scan shift both clocks run at 10 ns and in phase.
+- ``clk`` at 1.0 GHz, or at 1.1 GHz (0.909 ns) for the 1.1 GHz grade.
+- ``s_axil_aclk`` at half the ``clk`` rate, a synchronous divide-by-two of
+  ``clk`` made outside the block. Its rising edges must coincide with every
+  other rising edge of ``clk`` at the block's pins.
+- In scan shift both clocks run at 10 ns and in phase, in both grades.
 
 The skew between the ``clk`` and ``s_axil_aclk`` pins must stay within 20 ps
 at every corner. The block's constraints add 20 ps to the setup and hold
@@ -197,11 +197,15 @@ chains. Use the netlist for any test of them.
 Hand-off views
 --------------
 
-The views of release 1.2 come from the routed layout (``12_eco``), and
-``make views`` writes them into ``build/views/``. Every layer of 1.2 is new
+The views come from each grade's routed layout (``12_eco``). ``make views``
+writes those of the 1.0 GHz grade into ``build/views/`` and ``make
+views-fast`` those of the 1.1 GHz grade into ``build/fast/views/``, with the
+same files (Speed grades below). The 1.0 GHz grade of release 1.3 is the
+layout of release 1.2, rebuilt unchanged. Every layer of 1.2 is new
 against release 1.1: the register gate change is built in, the scan chains
-are in a new order and the clock tree is new, so a parent takes every view
-afresh. The outline, pins, pin order and grid are those of 1.1.
+are in a new order and the clock tree is new, so a parent coming from 1.1
+takes every view afresh. The outline, pins, pin order and grid are those of
+1.1 in both grades.
 ``make check-handoff-sdc`` times the routed netlist with its SPEF at
 SS, TT and FF, once with the block's own constraints and once with the
 hand-off SDC of each mode, and fails unless every worst slack and every port's
@@ -310,6 +314,51 @@ The sign-off resolves the reference register at each corner alone, so in
 OpenSTA the port slacks of the hand-off SDC can differ from those of the
 block's own constraints by about 2 ps at SS. Paths inside the block are the
 same.
+
+Speed grades
+------------
+
+The block comes in two grades built from the same RTL and stage scripts.
+They share the outline, the pins and their order, the keep-out, the power
+grid and the function, cycle for cycle, so either drops into the same place
+in the parent. The netlist, placement, clock tree and routing are each
+grade's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``clk`` / ``s_axil_aclk`` period
+     - 1.0 / 2.0 ns
+     - 0.909 / 1.818 ns
+   * - Views
+     - ``make views``, into ``build/views/``
+     - ``make views-fast``, into ``build/fast/views/``
+   * - Sign-off
+     - ``signoff/zcmp.toml``
+     - ``signoff/zcmp_fast.toml``
+   * - Hand-off SDC
+     - periods of 1000 and 2000 ps
+     - periods of 909 and 1818 ps
+   * - Power reports
+     - at TT and 1.0 GHz
+     - at TT and 1.1 GHz
+
+The port budgets are the same in ns in both grades (450 ps on the tile
+interface, 500 ps on the outputs, 1.0 ns on AXI4-Lite), so at 1.1 GHz the
+block keeps a smaller share of each port path, and the parent's share is
+the same as for the 1.0 GHz grade. The LEF of both grades has the same size
+and the same pin shapes; only the obstructions over the routing differ.
+
+The parent must time and balance each grade with that grade's own Liberty,
+SPEF and SDC. The clock pins' insertion delays and every arc differ between
+the grades, so the views of one grade are not valid for the other.
+
+``make read-views`` reads the views of both grades into the small parent,
+each with its own periods.
 
 What rests on estimates
 -----------------------

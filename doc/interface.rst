@@ -101,6 +101,8 @@ high, and after a power-up reset it may be unknown until the first word.
 With outputs always ready, a tile that splits every quadrant leaves every 12
 cycles at 16 lanes and a one-leaf tile every 8. Under backpressure through
 the output buffer the data stream can fall to one word every two cycles.
+Both speed grades have the same cycle counts and latencies, so a worst tile
+takes 12 ns at 1.0 GHz and 10.9 ns at 1.1 GHz.
 
 Metadata output
 ---------------

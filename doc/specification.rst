@@ -3,7 +3,8 @@ ZCMP specification
 
 ZCMP compresses 8x8 D24 depth tiles on their way from a render back end to
 DRAM. It is one flat ASAP7 hard macro, ``zcmp``, closed at 1.0 GHz at SS
-(0.63 V, 100 C) with hold closed at FF. The GPU holds four of them, one per
+(0.63 V, 100 C) with hold closed at FF. A second grade of the same block,
+outline and pins is closed at 1.1 GHz. The GPU holds four of them, one per
 render back end.
 
 A tile arrives as eight 192-bit rows on an AXI4-Stream input and is staged.
@@ -401,6 +402,12 @@ Clock            ``func``  ``shift``  Notes
                                       other rising edge of ``clk``
 ===============  ========  =========  =========================================
 
+The 1.1 GHz grade runs ``clk`` at 0.909 ns and ``s_axil_aclk`` at 1.818 ns
+in ``func``, with the shift clocks, uncertainties and port budgets in ns
+unchanged. ``constraints/zcmp_func.sdc`` takes the period from the grade
+(``ZCMP_CLK_PERIOD``, set by ``flow/settings.tcl`` and by each grade's
+sign-off modes).
+
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, and
 paths between the two clocks carry in addition the pin skew that the parent
 may leave (ZCMP integration notes, Clocks). On-chip variation is 5% on cells
@@ -408,7 +415,7 @@ and nets, with the SRAMs' own derate given under Memories. Setup is closed at
 SS and hold at FF, and power is measured at TT.
 
 Because the clocks are in phase, a path between them is timed as a
-synchronous path with 1 ns of setup time and no synchronizer. The only
+synchronous path with one ``clk`` period of setup time and no synchronizer. The only
 synchronizers in the block are the two reset synchronizers.
 
 Clock tree

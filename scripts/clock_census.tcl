@@ -1,17 +1,5 @@
-# CLOCK CENSUS
-# Counts the cells of both clock trees of one layout, traced in the database from the clock
-# ports through buffers, inverters and clock gates down to the register, clock-gate and SRAM
-# clock pins: buffers by master and level, for the ungated tree and the gated branches; the
-# leaf buffers with their sinks and load; the clock gates with their branches; the nodes above
-# the leaves and the root; and the totals against the tree builder's own count.
-#   ZCMP_BUILD       folder of the layout (flow/common.tcl reads it)
-#   ZCMP_GRADE       grade whose settings are read (base)
-#   ZCMP_CENSUS_DB   the .odb to read
-#   ZCMP_CENSUS_OUT  folder for clock_census.rpt and the listings clock_census_leaves.txt,
-#                    clock_census_gates.txt and clock_census_cells.txt
-# The load of a net is its pin and wire capacitance at the slow corner (max), from the router's
-# extraction when the layout is routed, otherwise from the placement estimate that the tree
-# stage uses.
+# Loads are pin and wire capacitance at SS, from the router's extraction on a routed layout and
+# from the tree stage's placement estimate before routing.
 source flow/common.tcl
 
 proc give_up {text} {

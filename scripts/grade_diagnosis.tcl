@@ -1,10 +1,6 @@
-# GRADE DIAGNOSIS
-# How a routed layout times at the grade's period (ZCMP_GRADE), by class of path. One corner a
-# session (ZCMP_CORNER): slow times setup at SS, fast times hold at FF, each with that corner's
-# SPEF (ZCMP_SPEF) alone, because several corners' parasitics loaded together mix delays.
-# Setup failures are split into the classes below by their endpoint's worst path; hold failures
-# are split the same way, when there are any. The tables go to $ZCMP_DIAGNOSIS/grade_<corner>.rpt.
-# Any error on the way ends the run with an ERROR line: the script runs itself inside a catch.
+# One corner a session (ZCMP_CORNER), with that corner's SPEF alone, because several corners'
+# parasitics loaded together mix their delays. The script runs itself inside a catch, so that
+# any error ends it with an ERROR line.
 if {![info exists ::grade_diagnosis_inside]} {
   set ::grade_diagnosis_inside 1
   if {[catch {source [info script]} error options]} {
