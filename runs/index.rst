@@ -253,3 +253,84 @@ the figure.
      - -
      - 0
      - 42,119 cells, 51.6%
+   * - `diag-13 <release_1_3.rst>`_
+     - 7e5a500 layout, timed at 81904f8
+     - release 1.2's routed layout timed at 0.909 ns (--only slack, clocks, electrical, sdc, constrained)
+     - -65.7
+     - -3,617
+     - +4.4
+     - -
+     - -
+     - 163 failing ends; port skew 45.7 ps over 45.45
+   * - `fast-1 <release_1_3.rst>`_
+     - 81904f8
+     - 1.1 GHz grade with the 1.2 flow: whole sign-off, SIGNOFF FAIL on port skew and record
+     - +39.0
+     - 0
+     - +3.5
+     - -
+     - 0
+     - 42,191 cells, 51.8%; 195 port registers over 45.45 ps
+   * - `fast-2 <release_1_3.rst>`_
+     - c3375b7 without SCAN ENDS, port_clock_late 20
+     - ingest data gate up the tree; --only slack, clocks
+     - +23.7
+     - 0
+     - +2.8
+     - -
+     - -
+     - 2 chain heads over 45.45 ps
+   * - `fast-3 <release_1_3.rst>`_
+     - c3375b7
+     - chain ends near the mean; --only slack, clocks: both pass
+     - +28.6
+     - 0
+     - +4.1
+     - -
+     - -
+     - 42,603 cells, 1,053 hold cells
+   * - `signoff-12 <release_1_3.rst>`_
+     - ac89461
+     - make signoff from a fresh clone (1.0 GHz grade): SIGNOFF PASS, 29 passed, record compared, every own check passes, DEF of release 1.2
+     - +25.3
+     - 0
+     - +4.4
+     - -
+     - 0
+     - 42,119 cells, 51.6%
+   * - `fast-record <release_1_3.rst>`_
+     - ac89461 with documents
+     - signoff run signoff/zcmp_fast.toml --record on the grade's layout: SIGNOFF PASS, 29 passed, figures recorded
+     - +28.6
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 42,603 cells, 51.8%
+   * - `release-1.3 <release_1_3.rst>`_
+     - b23f29c with the figures of fast-record
+     - signoff run signoff/zcmp_fast.toml --release on the 1.1 GHz grade: SIGNOFF PASS, 30 passed, record compared
+     - +28.6
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 42,603 cells, 51.8%
+   * - `signoff-fast-1 <release_1_3.rst>`_
+     - b23f29c
+     - make signoff-fast SIGNOFF_ARGS=--record from a fresh clone (1.1 GHz grade): SIGNOFF PASS, 29 passed, figures equal to fast-record, every own check passes
+     - +28.6
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 42,603 cells, 51.8%
+   * - `ir-positions-3 <ir_positions.rst>`_
+     - 81904f8, layout of release 1.2
+     - make ir-positions on the 1.0 GHz grade: all 16 positions pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - worst 1.47% VDD, 1.62% VSS

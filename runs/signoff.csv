@@ -37,3 +37,22 @@ zcmp_eco,setup_slack_ns,0.091099
 zcmp_eco,synth_cells,36446
 zcmp_eco,timed_endpoints,44147
 zcmp_eco,wire_length_um,416332
+zcmp_fast,bench_ingest_tile_cycles,7.94
+zcmp_fast,bench_power_from_ns,2486.6
+zcmp_fast,bench_power_to_ns,3085.6
+zcmp_fast,bench_scene_tile_cycles,10.97
+zcmp_fast,bench_split_tile_cycles,12
+zcmp_fast,bench_worst_tile_cycles,11.97
+zcmp_fast,cell_area_um2,7498.81
+zcmp_fast,core_area_um2,19738.8
+zcmp_fast,die_area_um2,22258
+zcmp_fast,excepted_endpoints,20
+zcmp_fast,exceptions,7
+zcmp_fast,hold_slack_ns,0.004087
+zcmp_fast,max_delays_ns,0.909
+zcmp_fast,period_ns,0.909
+zcmp_fast,power_mw,44.2483
+zcmp_fast,setup_slack_ns,0.028611
+zcmp_fast,synth_cells,37139
+zcmp_fast,timed_endpoints,44146
+zcmp_fast,wire_length_um,438337

@@ -1,7 +1,8 @@
 # ZCMP
 
 ZCMP is a depth-tile quadtree compressor, built as one flat ASAP7 hard macro
-(`zcmp`) for a 1.0 GHz core clock at SS (0.63 V, 100 C) with hold closed at FF.
+(`zcmp`) in two speed grades of the same outline and pins: 1.0 GHz and
+1.1 GHz core clock at SS (0.63 V, 100 C), with hold closed at FF.
 It takes 8x8 D24 depth tiles on a 192-bit AXI4-Stream input, one row a beat,
 tests each tile and its 4x4 and 2x2 quadrants as a constant or a plane with
 16 pixel lanes, and writes the quadtree as a bit stream in 256-bit words on
@@ -11,13 +12,15 @@ sit behind AXI4-Lite on a clock of half the core rate. The block holds seven
 SRAM macros: three staging register files, the node stack, the leaf records,
 the output buffer and the metadata FIFO.
 
-![Routed layout](doc/images/zcmp_layout.png)
+![Routed layout, 1.0 GHz grade](doc/images/zcmp_layout.png)
+![Routed layout, 1.1 GHz grade](doc/images/zcmp_fast_layout.png)
 
-The picture is the routed layout of release 1.2, drawn by `make
-readme-picture` (generated, not hand-made). Staging macros sit on the west
-edge, the node stack and leaf records in the north of the lane band, the
-output buffer and metadata FIFO on the east edge below the keep-out at the
-north-east corner.
+The pictures are the routed layouts of release 1.3, the 1.0 GHz grade first
+and the 1.1 GHz grade second, drawn by `make readme-picture` and `make
+readme-picture GRADE=fast` (generated, not hand-made). Staging macros sit on
+the west edge, the node stack and leaf records in the north of the lane
+band, the output buffer and metadata FIFO on the east edge below the
+keep-out at the north-east corner.
 
 ## Status
 
@@ -25,63 +28,65 @@ The RTL is frozen at commit 18205db, and the outline with it: a die
 181.98 um wide and 122.31 um high (22,258 um2), with rows 167.29 um wide and
 117.99 um high and a keep-out of 24.46 um at the north-east corner. After
 freeze an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. Release 1.2 is an all-layer revision. Its RTL
-is that of 18205db with the register gate change of release 1.1 (design
-review R20) in `rtl/`, and `eco/` holds no change. Its clock tree stage,
-hold repair and clock buffers were changed for the causes found in the
-release 1.1 base (`runs/release_1_2.rst`), and the pins, floorplan, power
-grid and spare cells are those of release 1.1.
+test, named in its commit. The RTL of release 1.3 is that of release 1.2
+(18205db with the register gate change of design review R20), for both
+grades, and `eco/` holds no change.
 
-The figures below are those of release 1.2 from run signoff-11
-(`runs/release_1_2.rst`): `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone of commit 7e5a500 with an empty build folder gave **SIGNOFF PASS**
-(`signoff/zcmp.toml`), wrote its figures to `runs/signoff.csv`, and every
-own check passed. `signoff run --release` then passed on the same layout
-(run release-1.2). Slacks, power and drop that touch the SRAM macros rest
-on their typical-only views and are estimates.
+Release 1.3 adds the 1.1 GHz grade (`runs/release_1_3.rst`). Both grades
+come from one RTL and one set of stage scripts, and share the floorplan,
+outline, pins, pin order, power grid and spare plan. The constraints take
+the period from the grade, and `flow/settings.tcl` holds the few settings
+that differ. The 1.0 GHz grade is the layout of release 1.2, rebuilt byte
+for byte (DEF md5 702eacc6).
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock 1.0 ns at SS, setup | slack at least 0 | +25.3 ps |
-| Hold at FF, functional and shift mode | slack at least 0 | +4.4 ps in both modes (the 5 ps aim is missed, see below) |
-| Worst tile cycles (`test=workload`) | at most 12 | 11.97 |
-| Compressed fully split tiles alone (`test=workload`) | at most 12 | 12.00 |
-| Ingest tile cycles (`test=workload`) | at most 8 | 7.94 |
-| Die area | at most 22,260 um2 | 22,258 um2 |
-| SLVT share of cells (own check) | at most 35% | 7.2% |
-| Flops behind clock gates (own check) | at least 90% | 99.0% |
-| Idle standard-cell power (own check) | at most 15% of full load | 4.2% |
-| Quarter-load standard-cell power (own check) | at most 40% of full load | 38.6% |
-| Static IR drop per rail, at the worst bump position of release 1.0 | under 3% | 1.47% VDD, 1.62% VSS |
-| Utilization (floorplan check, placed base) | 54% +- 4 | 51.6% |
-| Spare cells (floorplan check) | 1% to 2% of placed cells | 504, 1.27% |
-| DRC, LVS, routing, antenna | clean | 0 markers beyond stock, LVS passes, antenna has no rules in the kit |
+The figures below come from fresh clones with an empty build folder, an
+empty HOME and the lock beside them. Run signoff-12 was `make signoff` in a
+clone of commit ac89461, and run signoff-fast-1 was `make signoff-fast
+SIGNOFF_ARGS=--record` in a clone of commit b23f29c (the commits between
+change only documents, comments and the README picture target). Both gave **SIGNOFF PASS**, and every own check
+passed. Run release-1.3, `signoff run signoff/zcmp_fast.toml --release`
+on the grade's layout (DEF md5 30e99746, the same in the working tree and
+the clean clone), then passed with 30 checks and the record compared.
+Slacks, power and drop that touch the SRAM macros rest on their
+typical-only views and are estimates.
 
-Against the release 1.1 layout, release 1.2 aimed at half the hold cells,
-less clock and standard-cell power, and hold of at least 5 ps in both
-modes:
+| Target | Limit | 1.0 GHz grade (signoff-12) | 1.1 GHz grade (signoff-fast-1) |
+|---|---|---|---|
+| Core clock at SS, setup | slack at least 0 at 1.0 ns and 0.909 ns | +25.3 ps | +28.6 ps |
+| Hold at FF, functional and shift mode | slack at least 0 | +4.4 ps | +4.1 ps in both modes |
+| Port registers about the clock mean, SS | within 5% of the period | 45.7 ps (bar 50) | 33.8 ps (bar 45.45) |
+| Worst tile cycles (`test=workload`) | at most 12 | 11.97 (11.97 ns) | 11.97 (10.88 ns) |
+| Compressed fully split tiles alone (`test=workload`) | at most 12 | 12.00 | 12.00 |
+| Ingest tile cycles (`test=workload`) | at most 8 | 7.94 | 7.94 |
+| Die area | at most 22,260 um2 | 22,258 um2 | 22,258 um2, same outline and pins |
+| SLVT share of cells (own check) | at most 35% | 7.2% | 7.2% |
+| Flops behind clock gates (own check) | at least 90% | 99.0% | 99.0% |
+| Idle standard-cell power (own check) | at most 15% of full load | 4.2% | 3.6% |
+| Quarter-load standard-cell power (own check) | at most 40% of full load | 38.6% | 38.2% |
+| Static IR drop per rail, committed feed points | under 3% | 1.47% VDD, 1.62% VSS | 1.58% VDD, 1.73% VSS |
+| Static IR drop per rail, worst of 16 bump positions | under 3% | 1.47% VDD, 1.62% VSS (run ir-positions-3) | 10 of 16 positions run: at most 1.58% VDD, 1.69% VSS (run ir-positions-fast-1, not finished) |
+| Utilization (floorplan check, placed) | 54% +- 4 | 51.6% | 51.8% |
+| Spare cells (floorplan check) | 1% to 2% of placed cells | 504, 1.27% | 504, 1.26% |
+| DRC, LVS, routing, antenna | clean | clean; antenna has no rules in the kit | clean; antenna has no rules in the kit |
 
-| Aim (release 1.1 layout) | Release 1.2 |
-|---|---|
-| Hold-repair cells at most 1,120 (1.1 base: 2,241 at the tree stage, 4,352 in all) | 722 (scan inputs 260, functional inputs 448, SRAM inputs 6, other 8) |
-| Clock network under 3.41 mW at TT, full load | 3.23 mW |
-| Standard cells under 14.50 mW at TT, full load | 13.68 mW |
-| FF hold at least +5 ps in both modes | +4.4 ps in both modes: missed, see below |
-
-Power at the workload is 41.3 mW, of which the SRAMs draw about 27 mW (an
-estimate). The drop is taken at the feed points of
-`signoff/zcmp.bumps.toml`, the worst of 16 positions of the parent's bump
-arrays found for this grid in release 1.0 (`runs/ir_positions.rst`). The
-sweep over all 16 was not run again on 1.2 (see below).
+Power at the workload is 41.3 mW at 1.0 GHz and 44.2 mW at 1.1 GHz, of
+which the SRAMs draw about 27 and 29 mW (estimates). The power ratios come
+from the testbench's idle, quarter and workload runs on the routed netlist
+at the grade's own period (`+period_ns=0.909` for the 1.1 GHz grade), so the
+activity is that of the grade's clock. The 1.0 GHz grade also keeps its
+aims against release 1.1: 722 hold cells (at most 1,120), clock network
+3.23 mW (under 3.41) and standard cells 13.68 mW (under 14.50), and it
+misses the aim of +5 ps of FF hold by 0.6 ps, as recorded for 1.2.
 
 What is closed: the function (all testbench runs on the RTL and both
 netlists, coverage and mutants), equivalence, timing in both modes at SS,
-TT and FF, clocks, electrical rules, the grid and drop, DRC, LVS, routing, the outline and pins, the spare cells, the
-hand-off views with their shift-mode Liberty, and the project's own checks
-(Vt share, gating, gate activity, the register gate, scan shift through
-every chain, power ratios, floorplan rules, four-state reset, counter-clear
-proofs). No sign-off item is pending, so there is no `signoff/pending`.
-What is open or thin:
+TT and FF, clocks, electrical rules, the grid and drop, DRC, LVS, routing,
+the outline and pins (held for the 1.1 GHz grade by `[frozen]` against the
+1.0 GHz grade's routed layout), the spare cells, the hand-off views of both
+grades, and the project's own checks (Vt share, gating, gate activity, the
+register gate, scan shift through every chain, power ratios, floorplan
+rules, four-state reset, counter-clear proofs). No sign-off item is pending,
+so there is no `signoff/pending`. What is open or thin:
 
 - `LANES` other than 16 does not elaborate, so the short runs at 8 and 32
   lanes that the design review asks for do not exist, and the 8 and 32 lane
@@ -94,37 +99,51 @@ What is open or thin:
 - The register gate check runs without delays, and removing the redundant
   `write_commit` term from the register gate's enable is a mutant that no
   test can catch (`runs/release_1_1.rst`).
-- The largest class of hold cells left pads the ingest's input registers,
-  whose clock runs 20 to 50 ps after the reference pin of the input delays.
-  Their clock was not moved in 1.2.
-- The 16-position drop sweep (`make ir-positions`) failed on every case
-  since release 1.1 added a shared include to the sign-off configuration.
-  The script is fixed, but the sweep was not run again on 1.2.
-- The aim of +5 ps of FF hold is missed by 0.6 ps at one end: `scan_in[2]`
-  into the first flop of chain 2, which the reorder put on a flop behind two
-  nested clock gates, 35 ps after the register mean. The router's
-  extraction read 8.0 ps there and sign-off 4.4 ps, and raising the routed
-  hold round from 6 to 8 ps moved sign-off from +4.0 only to +4.4 ps. Only
-  two attempts were made before the release. The next end is at +7.5 ps.
-- Setup at SS has +25.3 ps, and the quarter-load share 1.4 points.
+- The 1.0 GHz grade misses its +5 ps FF hold aim at one end (`scan_in[2]`,
+  +4.4 ps). The chain end fix of the 1.1 GHz grade (SCAN ENDS) was not
+  applied to it, so that its layout stays release 1.2's.
+- The ingest's input registers still take about 400 hold cells in both
+  grades. In the 1.1 GHz grade their gate was moved up the tree for the
+  port skew bar, which did not lower that count.
+- The tree stage leaves two leaf buffers without loads after it moves the
+  SRAM gates (both grades). They were not removed, to keep the 1.0 GHz
+  grade's layout.
+- The 1.0 GHz grade's port registers sit up to 45.7 ps from the mean
+  against its bar of 50 ps, so it has 4.3 ps of margin there.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the layout of `12_eco` built from commit 7e5a500.
-`signoff run signoff/zcmp.toml --release` passed on it (run release-1.2).
-The hand-off set is built by `make views` into `build/views/`, with the
-files of release 1.0 (table below) and shift-mode Liberty views
-`zcmp_shift_SS.lib`, `zcmp_shift_TT.lib` and `zcmp_shift_FF.lib`, which
-`make read-views` reads into the small parent. The integration notes
-(`doc/integration.rst`, Hand-off views) say which views to use in which
-mode. The metal ECO flow stays for a later change in metal (`eco/README.rst`),
-and maps its cones with gatesyn onto the spare cells.
+Release 1.3 is the pair of layouts of `12_eco` built from commit ac89461:
+the 1.0 GHz grade (`make signoff`, `make views` into `build/views/`) and the
+1.1 GHz grade (`make signoff-fast`, `make views-fast` into
+`build/fast/views/`). `signoff run signoff/zcmp_fast.toml --release`
+passed on the 1.1 GHz grade (run release-1.3), and the 1.0 GHz grade is
+release 1.2's layout, which passed it as run release-1.2. Each grade's hand-off set holds the
+files listed under Release 1.0 below, with shift-mode Liberty at SS, TT and
+FF, an SDC at the grade's period and the three power reports at TT at the
+grade's clock. `make read-views` reads both grades' views into the small
+parent. The integration notes (`doc/integration.rst`, Speed grades) say
+which grade's views to use where and how the two differ. The diagnosis of
+1.2 at 0.909 ns, the steps that closed the grade and a before-and-after
+table are in `runs/release_1_3.rst`.
 
 | Layout | Commit | Command |
 |---|---|---|
-| Release 1.2 | 7e5a500 or later | `make signoff`, or `make views` for the views alone |
+| Release 1.3, 1.1 GHz grade | ac89461 or later | `make signoff-fast`, or `make views-fast` for the views alone |
+| Release 1.3, 1.0 GHz grade (the layout of 1.2) | ac89461 or later | `make signoff`, or `make views` |
+| Release 1.2 | 7e5a500 | `git checkout 7e5a500 && make signoff` |
 | Release 1.1 (metal ECO on its base) | 6a9eb98 | `git checkout 6a9eb98 && make signoff` (base, then ECO) |
 | Release 1.0 | 0af6a4a | `git checkout 0af6a4a && make signoff` |
+
+## Release 1.2
+
+Release 1.2 is the layout of `12_eco` built from commit 7e5a500, signed off
+by run signoff-11 and `signoff run signoff/zcmp.toml --release` (run
+release-1.2, `runs/release_1_2.rst`). Its clock tree stage, hold repair and
+clock buffers were changed for the causes found in the release 1.1 base,
+and its hand-off set gained shift-mode timing views. Against release 1.1 it
+aimed at half the hold cells, less clock and standard-cell power, and hold
+of at least 5 ps in both modes, and met all but the last (+4.4 ps).
 
 ## Release 1.1
 
@@ -164,9 +183,14 @@ signoff/zcmp.toml --only lock,design,bench,mutants,coverage`, the flow
 through detailed placement with an equivalence proof of its netlist,
 `signoff run --early` on the placed DEF, the floorplan rules check, the
 four-state reset check, the gate-activity check with its two mutants, the
-register gate check on the RTL and on the enable of release 1.0, and the
-counter-clear proofs. It prints `N passed, N failed` and takes about
-five minutes.
+register gate check on the RTL and on the enable of release 1.0, the
+counter-clear proofs, and for the 1.1 GHz grade the flow through detailed
+placement with its equivalence proof, `signoff run signoff/zcmp_fast.toml
+--early` and the floorplan rules check. It prints `N passed, N failed`.
+
+Every target below builds the 1.0 GHz grade into `build/`. With
+`GRADE=fast` it builds the 1.1 GHz grade into `build/fast/` instead (for
+example `make GRADE=fast detail_place`).
 
 | Command | What it does |
 |---|---|
@@ -176,11 +200,13 @@ five minutes.
 | `make gds views` | the base's GDS and hand-off views in `build/views/` |
 | `make metal-eco` | for a patch in `eco/`: the patched RTL copy, its synthesis, the patch on spare gates and the metal ECO stage, ending at `build/eco/pnr/13_metal_eco.odb` (release 1.2 has no patch) |
 | `make eco-views`, `make signoff-eco` | the hand-off views and the sign-off of such a metal ECO |
-| `make read-views` | the small parent netlist linked with the abstract and the Liberty of each mode at SS, TT and FF |
+| `make read-views` | the small parent netlist linked with the abstract and the Liberty of each mode at SS, TT and FF, for both grades |
 | `make diagnosis`, `make clock-power` | hold cells by class, setup paths, cells by Vt and origin, the clock trees, and the clock network's power by part |
 | `make pin-plan` | writes `flow/pin_plan.txt` from a placed layout's pins (run once, for 1.2 from the floorplan of release 1.1) |
 | `make check-handoff-sdc` | times the routed block with the hand-off SDC and with the block's own constraints, which must agree |
 | `make signoff` | a clean rebuild to GDS and the hand-off views, the whole sign-off, the own checks, the parent's reading of the views and the register gate checks (`make signoff-base`) |
+| `make signoff-fast`, `make views-fast` | the same for the 1.1 GHz grade, whose sign-off holds its pins and outline to the 1.0 GHz grade's routed layout (built first when missing), and its hand-off views |
+| `make grade-diagnosis GRADE=fast`, `make clock-census` | a routed layout timed at the grade's period with its failing ends by class, and a census of both clock trees |
 | `make own-checks` | Vt share, gated flops, scan shift through every chain, the idle and quarter-load power ratios, and the gate-activity check on both netlists |
 | `make gate-check`, `make gate-check-mutants` | the gate-activity check on the RTL, and on the two gate-enable mutants, where it must fail |
 | `make register-gate-check`, `make register-gate-check-base`, `make register-gate-check-netlists` | the register gate check on the RTL, on a copy with the enable of release 1.0 put back, where it must fail, and on the synthesized and routed netlists |
@@ -192,7 +218,7 @@ five minutes.
 | `make bench-sim` | every testbench run in the simulator |
 | `make picture`, `make readme-picture` | the layout pictures |
 | `make bump-sources` | the sign-off's drop feed points from the routed grid, at each rail's worst bump position |
-| `make ir-positions` | the drop at 16 positions of the parent's bump arrays |
+| `make ir-positions` | the drop at 16 positions of the parent's bump arrays, with the grade's sign-off configuration |
 
 The project needs the sign-off command `signoff` and the installed tools; the
 tools that run each step, their versions and their options are in
@@ -206,10 +232,10 @@ tools that run each step, their versions and their options are in
 | `tests/cases/` | vectors generated by `model/gen_vectors.py`, the small parent netlist that reads the views, and the patch that puts back the register gate enable of release 1.0 |
 | `tb/` | the self-checking testbench, the four-state reset check, the gate-activity check and the register gate check |
 | `formal/` | the counter-clear proofs |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, with the period from the grade |
 | `flow/` | the layout flow, one Tcl script a stage, its settings and the pin plan |
 | `scripts/` | the project's own checks and the layout diagnosis |
-| `signoff/` | sign-off configurations of the base and the ECO with their shared part, locked limits, generated feed points of the drop analysis, and the pending list while anything is open |
+| `signoff/` | sign-off configurations of both grades and the ECO with their shared part and each grade's modes, locked limits, generated feed points of the drop analysis, and the pending list while anything is open |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names a particular tool |
