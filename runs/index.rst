@@ -334,3 +334,12 @@ the figure.
      - -
      - -
      - worst 1.47% VDD, 1.62% VSS
+   * - `ir-positions-fast-1 <ir_positions.rst>`_
+     - b23f29c, layout of the 1.1 GHz grade
+     - make ir-positions GRADE=fast: all 16 positions pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - worst 1.58% VDD, 1.73% VSS

@@ -117,3 +117,40 @@ Every figure here counts each SRAM at its typical-only view's power plus
 12.5 um, so a position between two steps may read somewhat higher than the
 table. In y the neighbouring cases differ by 0.1 point at most and in x by
 0.4, against 1.39 points of margin at the worst case.
+
+Release 1.3
+-----------
+
+The sweep had not run since release 1.1, because the script had dropped the
+shared include of the sign-off configuration. It now takes the grade's
+configuration (``--config``), and ran on both grades of release 1.3: run
+ir-positions-3 on the 1.0 GHz grade (the layout of release 1.2) and run
+ir-positions-fast-1 on the 1.1 GHz grade (DEF md5 30e99746), each with the
+workload's activity at the grade's own period. Every case passed:
+
+===============  ===============  ===========  ===========  ===========  ===========
+VSS origin (um)  VDD origin (um)  1.0 GHz VDD  1.0 GHz VSS  1.1 GHz VDD  1.1 GHz VSS
+===============  ===============  ===========  ===========  ===========  ===========
+0, 0             25, 25           1.17%        1.12%        1.25%        1.20%
+12.5, 0          37.5, 25         1.47%        1.07%        1.58%        1.15%
+25, 0            50, 25           1.14%        1.30%        1.21%        1.39%
+37.5, 0          62.5, 25         1.10%        1.58%        1.18%        1.69%
+0, 12.5          25, 37.5         1.12%        1.01%        1.20%        1.08%
+12.5, 12.5       37.5, 37.5       1.44%        0.99%        1.53%        1.06%
+25, 12.5         50, 37.5         1.07%        1.24%        1.14%        1.33%
+37.5, 12.5       62.5, 37.5       1.04%        1.55%        1.11%        1.66%
+0, 25            25, 50           1.09%        1.00%        1.17%        1.07%
+12.5, 25         37.5, 50         1.40%        1.01%        1.50%        1.07%
+25, 25           50, 50           0.99%        1.25%        1.05%        1.33%
+37.5, 25         62.5, 50         0.96%        1.55%        1.02%        1.65%
+0, 37.5          25, 62.5         1.16%        1.09%        1.25%        1.16%
+12.5, 37.5       37.5, 62.5       1.45%        1.05%        1.56%        1.13%
+25, 37.5         50, 62.5         1.08%        1.32%        1.15%        1.41%
+37.5, 37.5       62.5, 62.5       1.05%        1.62%        1.12%        1.73%
+===============  ===============  ===========  ===========  ===========  ===========
+
+The worst cases are the committed feed points of ``signoff/zcmp.bumps.toml``
+on both grades: 1.47% VDD and 1.62% VSS at 1.0 GHz, 1.58% VDD and 1.73% VSS
+at 1.1 GHz, where the higher clock raises the drop by about 7%. The
+figures rest on the SRAMs' typical-only views and are estimates.
+

@@ -231,7 +231,7 @@ Combinational group        4.48 mW         not run           4.98 mW           4
 SRAMs (estimate)           27.2 mW         not run           28.8 mW           27.2 mW
 Idle / quarter share       4.2 / 38.6%     not run           3.6 / 38.2%       4.2 / 38.6%
 Drop, committed points     1.47 / 1.62%    not run           1.58 / 1.73%      1.47 / 1.62%
-Drop, worst of 16          not run         not run           10 of 16 run      1.47 / 1.62%
+Drop, worst of 16          not run         not run           1.58 / 1.73%      1.47 / 1.62%
 Worst tile cycles          11.97           11.97             11.97             11.97
 ns per worst tile          11.97           misses timing     10.88             11.97
 =========================  ==============  ================  ================  ===============
@@ -249,9 +249,9 @@ Drop at every bump position
 ir-positions-fast-1), with the script now taking each grade's sign-off
 configuration. On the 1.0 GHz grade every one of the 16 positions
 passed, the worst being 1.47% on VDD and 1.62% on VSS, the same positions
-and figures as the committed feed points. On the 1.1 GHz grade 10 of the 16
-positions had run at this commit, with at most 1.58% on VDD and 1.69% on
-VSS.
+and figures as the committed feed points. On the 1.1 GHz grade every position passed too, the
+worst being 1.58% on VDD and 1.73% on VSS, again at the committed feed
+points. The table is in ``runs/ir_positions.rst``.
 
 Hand-off views
 --------------

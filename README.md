@@ -64,7 +64,7 @@ typical-only views and are estimates.
 | Idle standard-cell power (own check) | at most 15% of full load | 4.2% | 3.6% |
 | Quarter-load standard-cell power (own check) | at most 40% of full load | 38.6% | 38.2% |
 | Static IR drop per rail, committed feed points | under 3% | 1.47% VDD, 1.62% VSS | 1.58% VDD, 1.73% VSS |
-| Static IR drop per rail, worst of 16 bump positions | under 3% | 1.47% VDD, 1.62% VSS (run ir-positions-3) | 10 of 16 positions run: at most 1.58% VDD, 1.69% VSS (run ir-positions-fast-1, not finished) |
+| Static IR drop per rail, worst of 16 bump positions | under 3% | 1.47% VDD, 1.62% VSS (run ir-positions-3) | 1.58% VDD, 1.73% VSS (run ir-positions-fast-1) |
 | Utilization (floorplan check, placed) | 54% +- 4 | 51.6% | 51.8% |
 | Spare cells (floorplan check) | 1% to 2% of placed cells | 504, 1.27% | 504, 1.26% |
 | DRC, LVS, routing, antenna | clean | clean; antenna has no rules in the kit | clean; antenna has no rules in the kit |
