@@ -4,6 +4,7 @@ import collections
 import gzip
 import json
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -199,52 +200,49 @@ def write_cone(path, endpoint_nets, cone, boundary, instances):
 
 
 # MAPPING
-def run(command, folder, log):
-    result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+def run(command, threads, folder, log):
+    words = [word.replace("{threads}", str(threads)) for word in shlex.split(command)]
+    result = subprocess.run(words, cwd=folder, capture_output=True, text=True)
     text = result.stdout + result.stderr
     (folder / log).write_text(text)
     return result.returncode, text
 
 
-def map_cone(gatesyn, script, out, threads, model_cells, spare_gates):
+def map_cone(models_command, map_command, out, threads, model_cells, spare_gates):
     if model_cells:
         write_liberty(out / "cone_models.lib", "eco_cone_models", model_cells)
-        status, text = run([gatesyn, "models", "--lib", "cone_models.lib", "-o", "cone_models.v"], out, "models.log")
+        status, text = run(models_command, threads, out, "models.log")
         if status:
-            fail(f"gatesyn wrote no models of the cone cells (exit {status}, see {out}/models.log)")
+            fail(f"synthesis wrote no models of the cone cells (exit {status}, see {out}/models.log)")
     else:
         write_if_changed(out / "cone_models.v", "")
 
-    # A cone has no clock, so the warning of an untimed design is let through, and every other guess stops the run.
-    status, text = run([gatesyn, "--no-guess", "--allow", "GUESS-210", str(script), str(threads)], out, "gatesyn.log")
+    status, text = run(map_command, threads, out, "map.log")
     errors = "\n".join(line for line in text.splitlines() if line.startswith("ERROR"))
     if status and "MAP-001" in errors:
-        fail(f"gatesyn found no mapping of the cone onto the spare gates {' '.join(spare_gates)}:\n{errors}")
+        fail(f"synthesis found no mapping of the cone onto the spare gates {' '.join(spare_gates)}:\n{errors}")
     if status:
-        fail(f"gatesyn failed on the cone (exit {status}, see {out}/gatesyn.log):\n{errors or text[-2000:]}")
+        fail(f"synthesis failed on the cone (exit {status}, see {out}/map.log):\n{errors or text[-2000:]}")
 
 
 # EQUIVALENCE
-# eqcheck refuses paths through links and inputs in its working folder, so the proof runs in the
-# real folder with copies of its inputs one folder below.
-def prove(eqcheck, out, threads, outputs):
+# The equivalence checker refuses paths through links and inputs in its working folder, so the
+# proof runs in the real folder with copies of its inputs one folder below.
+def prove(prove_command, out, threads, outputs):
     folder = out.resolve() / "equiv"
     shutil.rmtree(folder, ignore_errors=True)
     (folder / "in").mkdir(parents=True)
     for name in ("cone.v", "mapped.v", "cone_cells.lib", "spare_cells.lib"):
         shutil.copy(out / name, folder / "in" / name)
-    command = [eqcheck, "in/cone.v", "in/mapped.v", "--top", "eco_cone",
-               "--lib", "in/cone_cells.lib", "--lib", "in/spare_cells.lib", "--paired", "--no-guess",
-               "--threads", str(threads), "--wall", "600", "--report", "report.json", "--log", "eqcheck.log"]
-    status, text = run(command, folder, "equiv.log")
+    status, text = run(prove_command, threads, folder, "equiv.log")
     if status:
-        fail(f"eqcheck did not prove the mapped cone equal to the synthesized one (exit {status}, only 0 passes; "
-             f"see {folder}/equiv.log):\n{text[-2000:]}")
+        fail(f"the equivalence checker did not prove the mapped cone equal to the synthesized one "
+             f"(exit {status}, only 0 passes; see {folder}/equiv.log):\n{text[-2000:]}")
     report = json.loads((folder / "report.json").read_text())
     compared = report.get("comparison", {}).get("compare_points_compared")
     if report.get("verdict") != "EQUIVALENT" or compared != outputs:
         fail(f"{folder}/report.json says {report.get('verdict')} on {compared} of {outputs} cone outputs")
-    return f"{report['verdict']} on {compared} outputs ({report['mode']['strictness']}), eqcheck"
+    return f"{report['verdict']} on {compared} outputs ({report['mode']['strictness']})"
 
 
 def read_mapped(path, boundary, endpoints, spare_cells):
@@ -303,12 +301,12 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the run-time Liberty and the patch")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lib", action="append", required=True, help="the kit's Liberty, once a file")
-    parser.add_argument("--gatesyn", default="gatesyn")
-    parser.add_argument("--eqcheck", default="eqcheck")
+    parser.add_argument("--models-command", required=True, help="writes cone_models.v from cone_models.lib")
+    parser.add_argument("--map-command", required=True, help="maps cone.v onto spare_cells.lib into mapped.json")
+    parser.add_argument("--prove-command", required=True, help="proves in/mapped.v equal to in/cone.v into report.json")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    script = Path(__file__).with_name("eco_patch.tcl").resolve()
 
     endpoints, spares, clusters, threads = read_settings(args.settings)
     cells = read_liberty(args.lib)
@@ -326,9 +324,9 @@ def main():
     write_liberty(out / "spare_cells.lib", "eco_spare_cells", list(spare_gates.values()))
 
     model_cells = [cells[master] for master in cone_masters if master not in spare_gates]
-    map_cone(args.gatesyn, script, out, threads, model_cells, spare_gates)
+    map_cone(args.models_command, args.map_command, out, threads, model_cells, spare_gates)
     lines, needed = read_mapped(out / "mapped.json", boundary_names, endpoints, spare_gates)
-    print(f"equivalence of the mapped cone: {prove(args.eqcheck, out, threads, len(endpoints))}")
+    print(f"equivalence of the mapped cone: {prove(args.prove_command, out, threads, len(endpoints))}")
     for master, count in sorted(needed.items()):
         if count > spares[master] * clusters:
             fail(f"the patch needs {count} {master}, and the {clusters} clusters hold {spares[master] * clusters}")

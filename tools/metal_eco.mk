@@ -12,14 +12,24 @@ ECO_PATCH      := $(ECO_PATCH_DIR)/eco_patch.txt
 ECO_BASE_DB    := $(BASE_PNR_DIR)/12_eco.odb
 ECO_LIBS       := $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
+# SPARE MAPPING AND PROOF
+# flow/eco_patch.py runs these in the patch folder and puts the thread count of flow/settings.tcl
+# in place of {threads}. A cone has no clock, so the mapping lets the warning of an untimed design
+# through and stops on every other guess.
+ECO_MODELS_COMMAND = $(SYNTH) models --lib cone_models.lib -o cone_models.v
+ECO_MAP_COMMAND    = $(SYNTH) --no-guess --allow GUESS-210 $(CURDIR)/tools/eco_patch.tcl {threads}
+ECO_PROVE_COMMAND  = $(EQUIV) in/cone.v in/mapped.v --top eco_cone --lib in/cone_cells.lib --lib in/spare_cells.lib \
+                     --paired --no-guess --threads {threads} --wall 600 --report report.json --log eqcheck.log
+
 # SPARE PATCH
 # The patch is rewritten only when its text changes, so a netlist synthesized again to the same
 # cone does not reroute the layout. The stamp records the run itself.
 $(ECO_PATCH): $(ECO_PATCH_DIR)/eco_patch.stamp ;
-$(ECO_PATCH_DIR)/eco_patch.stamp: $(NETLIST) flow/eco_patch.py flow/eco_patch.tcl flow/settings.tcl
+$(ECO_PATCH_DIR)/eco_patch.stamp: $(NETLIST) flow/eco_patch.py tools/eco_patch.tcl tools/metal_eco.mk flow/settings.tcl
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	python3 flow/eco_patch.py --netlist $(NETLIST) --out $(@D) --gatesyn $(SYNTH) --eqcheck $(EQUIV) $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	python3 flow/eco_patch.py --netlist $(NETLIST) --out $(@D) $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	  --models-command "$(ECO_MODELS_COMMAND)" --map-command "$(ECO_MAP_COMMAND)" --prove-command "$(ECO_PROVE_COMMAND)" \
 	  > $(@D)/eco_patch.log 2>&1 || { grep -E "ERROR|Error" $(@D)/eco_patch.log | head -20; tail -5 $(@D)/eco_patch.log; exit 1; }; \
 	echo "eco_patch $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
 	@grep -E "^(cone|equivalence|patch|  )" $(@D)/eco_patch.log

@@ -1,4 +1,4 @@
-# Run as: gatesyn flow/eco_patch.tcl THREADS, in the patch folder
+# Run as: gatesyn tools/eco_patch.tcl THREADS, in the patch folder
 lassign $argv threads
 set_thread_count $threads
 
