@@ -288,7 +288,7 @@ bits. Arcs that pass an SRAM rest on its typical-only view with a 10% derate
 at every corner, so they are estimates.
 
 ``make read-views`` links the small parent ``tests/cases/parent_top.v``
-against the LEF and the Liberty of each mode at SS, TT and FF in laypnr. In
+against the LEF and the Liberty of each mode at SS, TT and FF in the place and route tool. In
 shift it holds ``scan_en`` and ``test_mode`` at 1 on the block's pins and
 sets the 4.0 ns shift budget on the scan pins, which that parent leaves
 open. The target fails if a view file is missing or empty, if the LEF and a

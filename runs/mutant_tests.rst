@@ -45,9 +45,9 @@ failing gates and a non-zero exit, and a watchdog stops it at 100 us. For
 the netlists the define ``ZCMP_GATE_NETLIST`` selects the escaped flat
 instance names. The scan inputs are held at 0.
 
-Every run gave the same counts, on the RTL in poppy and Verilator, on
-``synth.v`` and on ``12_eco.v`` in poppy, and on ``12_eco.v`` in
-Verilator:
+Every run gave the same counts, on the RTL in the simulator and in
+Verilator, on ``synth.v`` and on ``12_eco.v`` in the simulator, and on
+``12_eco.v`` in Verilator:
 
 ==========================================  =============  =====  =====
 Gate                                        Load (of 341)  Idle   Reset
@@ -154,7 +154,7 @@ folder, which we did not rebuild.
 =========================================  ======  =========
 Command (``make BUILD=...``)               Result  Time
 =========================================  ======  =========
-``gate-check`` (poppy and Verilator)       pass    6.3 s
+``gate-check`` (simulator and Verilator)   pass    6.3 s
 ``gate-check-netlists``                    pass    2.6 s
 ``gate-check-mutants``                     pass    0.5 s
 ``proof-clear-pending``                    pass    2.9 s

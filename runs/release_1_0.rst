@@ -104,31 +104,31 @@ release layout (``scripts/read_views.tcl``, ``scripts/read_views_gds.py``
 and the small parent ``tests/cases/parent_top.v``). This was a one-time
 reading, not a check of CI.
 
-=================  ==============  ==========================================  ==========================================
-View               Tool            What was read                               Result
-=================  ==============  ==========================================  ==========================================
-LEF and Liberty    laypnr          the parent netlist linked against the       block 181.98 x 122.31 um, class BLOCK,
-                                   abstract and the three Liberty files        618 pins in both views, none missing
-                                                                               either way
-Liberty arcs       laypnr          arcs by role, ``report_checks`` into and    674 clock-to-output, 237 setup, 235
-                                   out of the block at SS, TT and FF           hold arcs and the clock tree paths; 40
-                                                                               pins without arcs (unused AXI4-Lite
-                                                                               bits, the constant responses,
-                                                                               ``scan_en``, ``test_mode``); setup met
-                                                                               at every corner; hold into the block
-                                                                               fails by up to 221 ps with the parent's
-                                                                               clock ideal, see below
-GDS                KLayout         top cell, bounding box, layers, labels      top ``zcmp``, (0, 0) to (181.98,
-                                                                               122.31) um, 42 layers with shapes,
-                                                                               every LEF pin labelled and no other
-                                                                               label; the three SRAM cells are empty
-SPEF and netlist   OpenSTA         ``read_spef`` with ``zcmp.v`` at each       81 unannotated drivers at every
-                                   corner, ``report_parasitic_annotation``     corner, none partial, none with a
-                                                                               load (33 adder ``CON``, one ``SN``,
-                                                                               47 SRAM ``rdata_out`` bits)
-SDC                laypnr          ``make check-handoff-sdc``                  func 3,396 and shift 3,450 figures
-                                                                               equal to the block's own constraints
-=================  ==============  ==========================================  ==========================================
+=================  ===============  ==========================================  ==========================================
+View               Tool             What was read                               Result
+=================  ===============  ==========================================  ==========================================
+LEF and Liberty    place and route  the parent netlist linked against the       block 181.98 x 122.31 um, class BLOCK,
+                                    abstract and the three Liberty files        618 pins in both views, none missing
+                                                                                either way
+Liberty arcs       place and route  arcs by role, ``report_checks`` into and    674 clock-to-output, 237 setup, 235
+                                    out of the block at SS, TT and FF           hold arcs and the clock tree paths; 40
+                                                                                pins without arcs (unused AXI4-Lite
+                                                                                bits, the constant responses,
+                                                                                ``scan_en``, ``test_mode``); setup met
+                                                                                at every corner; hold into the block
+                                                                                fails by up to 221 ps with the parent's
+                                                                                clock ideal, see below
+GDS                KLayout          top cell, bounding box, layers, labels      top ``zcmp``, (0, 0) to (181.98,
+                                                                                122.31) um, 42 layers with shapes,
+                                                                                every LEF pin labelled and no other
+                                                                                label; the three SRAM cells are empty
+SPEF and netlist   OpenSTA          ``read_spef`` with ``zcmp.v`` at each       81 unannotated drivers at every
+                                    corner, ``report_parasitic_annotation``     corner, none partial, none with a
+                                                                                load (33 adder ``CON``, one ``SN``,
+                                                                                47 SRAM ``rdata_out`` bits)
+SDC                place and route  ``make check-handoff-sdc``                  func 3,396 and shift 3,450 figures
+                                                                                equal to the block's own constraints
+=================  ===============  ==========================================  ==========================================
 
 Hold into the block fails in the small parent because its registers are
 clocked at the ideal edge while the block's clock pin arcs carry the

@@ -81,9 +81,9 @@ is formed in its own cycle (ZCMP specification, Clock gating and power).
 ECO's synthesized netlist, back to flop outputs and ports: 17 cells with 12
 inputs (seven flop outputs and the ports ``s_axil_aresetn``,
 ``s_axil_arvalid``, ``s_axil_awvalid``, ``s_axil_wvalid`` and
-``test_mode``, which reach ``reset_logic`` through the test bypass). ABC
-maps them onto the spare masters alone, and Yosys proves the mapped cone
-equal to the synthesized one. ``flow/metal_eco.tcl`` then takes the nearest
+``test_mode``, which reach ``reset_logic`` through the test bypass).
+Synthesis maps them onto the spare masters alone, and the equivalence
+checker proves the mapped cone equal to the synthesized one. ``flow/metal_eco.tcl`` then takes the nearest
 free spares, rewires them and reroutes the touched nets.
 
 ==================  =====  ==================================================
@@ -196,9 +196,10 @@ alone was run again. Every other check passed in the first run::
    register gate rule: 590 edges checked, 0 against the rule, 0 unknown
    REGISTER GATE CHECK PASS
 
-The register gate check passed on the patched RTL (poppy and Verilator),
-on the ECO's synthesized netlist and on ``13_metal_eco.v``. On the release
-RTL and on the base's routed netlist ``12_eco.v`` it fails as it must::
+The register gate check passed on the patched RTL (in the simulator and in
+Verilator), on the ECO's synthesized netlist and on ``13_metal_eco.v``. On
+the release RTL and on the base's routed netlist ``12_eco.v`` it fails as it
+must::
 
    register gate idle: 320 of 320 edges passed
    REGISTER GATE CHECK FAIL: idle 320 of 320 edges passed, 482 edges against the rule

@@ -279,9 +279,9 @@ to ``runs/signoff.csv`` and ran every own check::
    register gate base: the bench fails on the idle gate of release 1.0
    REGISTER GATE CHECK PASS
 
-The register gate check passed on the RTL (poppy and Verilator), on the
-synthesized netlist and on ``12_eco.v``, and failed as it must on the copy
-with the enable of release 1.0. The whole run took 64 minutes.
+The register gate check passed on the RTL (in the simulator and in
+Verilator), on the synthesized netlist and on ``12_eco.v``, and failed as it
+must on the copy with the enable of release 1.0. The whole run took 64 minutes.
 
 Run release-1.2 is ``signoff run signoff/zcmp.toml --release`` on the same
 layout, with the figures of signoff-11 in ``runs/signoff.csv``::
@@ -373,8 +373,8 @@ New checks seen to fail
   missing database or DEF, on a hold cell that lies on no path, and on an
   instance or net report that they cannot read.
 - The metal ECO's mapping fails on a spare list without the needed gates
-  (gatesyn ``MAP-001``) and its proof on a mapped cone with one pin moved
-  (eqcheck ``NOT-EQUIVALENT``).
+  (``MAP-001`` from synthesis) and its proof on a mapped cone with one pin
+  moved (``NOT-EQUIVALENT`` from the equivalence checker).
 
 Failed or unchecked
 -------------------

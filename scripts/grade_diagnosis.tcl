@@ -433,7 +433,7 @@ puts "$check at $corner: WNS [format %.1f $design_wns] ps, TNS [format %.1f $des
 set lines [list "Grade diagnosis of $final_stage at grade $grade: clk $clk_ps ps, s_axil_aclk $axil_ps ps" \
              "layout $odb" "parasitics $spef, read at the $corner corner ($corner_tag) alone" \
              "constraints $func_sdc, functional mode (scan_en and test_mode held at 0), clock tree propagated" \
-             "timer laypnr [ord::openroad_version], [sta::thread_count] threads" ""]
+             "timer version [ord::openroad_version], [sta::thread_count] threads" ""]
 lappend lines "Whole design, $check at $corner ($corner_tag), by path group" {*}$group_lines ""
 
 set failing [dict values $worst_of]
