@@ -3,32 +3,43 @@ SHELL := bash
 
 include tools/tools.mk
 
-# SPEED GRADE
-# base is the 1.0 GHz grade and fast the 1.1 GHz grade, from one RTL and one set of stage scripts.
-# The period comes from the grade's table in flow/settings.tcl, and the 1.1 GHz grade builds into
-# build/fast: make GRADE=fast STAGE, or make signoff-fast and make views-fast.
+# SPEED GRADE AND LANE COUNT
+# base is the 1.0 GHz grade and fast the 1.1 GHz grade of the 16-lane block, and zcmp32 the
+# 32-lane derivative at 1.0 GHz, from one RTL and one set of stage scripts. The period and lane
+# count come from the tables in flow/settings.tcl. fast builds into build/fast and zcmp32 into
+# build/zcmp32: make GRADE=fast STAGE, or make signoff-fast, views-fast, signoff-zcmp32 and
+# views-zcmp32. The lane count reaches synthesis and the simulator as the define ZCMP_LANES.
 GRADE      ?= base
 CLK_PERIOD := $(shell sed -n 's/^set grade_period($(GRADE)) *\([0-9][0-9]*\).*/\1/p' flow/settings.tcl)
 ifeq ($(CLK_PERIOD),)
 $(error GRADE=$(GRADE) has no period in flow/settings.tcl)
 endif
+LANES      := $(shell sed -n 's/^set grade_lanes($(GRADE)) *\([0-9][0-9]*\).*/\1/p' flow/settings.tcl)
+ifeq ($(LANES),)
+$(error GRADE=$(GRADE) has no lane count in flow/settings.tcl)
+endif
 CLK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CLK_PERIOD) / 1000 }')
 export ZCMP_GRADE := $(GRADE)
 export ZCMP_CLK_PERIOD := $(CLK_PERIOD)
+export ZCMP_LANES := $(LANES)
+LANE_DEFINE := +define+ZCMP_LANES=$(LANES)
 BASE_BUILD := build
 GRADE_BUILD_base := $(BASE_BUILD)
 GRADE_BUILD_fast := $(BASE_BUILD)/fast
+GRADE_BUILD_zcmp32 := $(BASE_BUILD)/zcmp32
 SIGNOFF_CONFIG_base := signoff/zcmp.toml
 SIGNOFF_CONFIG_fast := signoff/zcmp_fast.toml
+SIGNOFF_CONFIG_zcmp32 := signoff/zcmp32.toml
 
 BUILD     ?= $(GRADE_BUILD_$(GRADE))
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(GRADE))
-DESIGN_JSON ?= design.json
 # The 1.1 GHz grade's sign-off reads design.json with the grade's clock periods, so that it runs
-# the bench at the grade's period.
+# the bench at the grade's period. The derivative has its own description, which sets the define.
 GRADE_DESIGN_base := design.json
 GRADE_DESIGN_fast := $(GRADE_BUILD_fast)/design.json
+GRADE_DESIGN_zcmp32 := design_zcmp32.json
+DESIGN_JSON ?= $(if $(filter zcmp32,$(GRADE)),design_zcmp32.json,design.json)
 GRADE_DESIGN := $(GRADE_DESIGN_$(GRADE))
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR   := $(BUILD)/pnr
@@ -222,6 +233,7 @@ read-views: scripts/read_views.tcl tests/cases/parent_top.v flow/settings.tcl
 	@rm -f $(PARENT_CHECK_DIR)/*
 	@for grade in $(READ_VIEW_GRADES); do \
 	  views=$$(case $$grade in base) echo $(GRADE_BUILD_base)/views;; fast) echo $(GRADE_BUILD_fast)/views;; \
+	          zcmp32) echo $(GRADE_BUILD_zcmp32)/views;; \
 	          *) echo "READ VIEWS FAILED: no grade $$grade" >&2; exit 1;; esac) || exit 1; \
 	  $(MAKE) --no-print-directory GRADE=$$grade BUILD=$$(dirname $$views) \
 	    $$views/zcmp.lef $(foreach corner,$(VIEW_CORNERS),$$views/zcmp_$(corner).lib $$views/zcmp_shift_$(corner).lib) \
@@ -265,8 +277,12 @@ loop-report: $(FINAL_DB) flow/loop_paths.tcl
 # 16 um pads, each rail every 50 um, VDD pads centred at (37.5, 25) and VSS pads at
 # (37.5, 37.5) from the die's lower left corner.
 BUMP_ARRAY := 50 16 37.5 25 37.5 37.5
+# The 1.1 GHz grade shares the 1.0 GHz grade's grid and feed points.
+BUMPS_FILE_base := signoff/zcmp.bumps.toml
+BUMPS_FILE_zcmp32 := signoff/zcmp32.bumps.toml
 bump-sources: $(FINAL_DB) flow/bump_sources.py
-	python3 flow/bump_sources.py $(FINAL_DEF) signoff/zcmp.bumps.toml $(BUMP_ARRAY)
+	@test -n "$(BUMPS_FILE_$(GRADE))" || { echo "GRADE=$(GRADE) takes the feed points of the 1.0 GHz grade"; exit 1; }
+	python3 flow/bump_sources.py $(FINAL_DEF) $(BUMPS_FILE_$(GRADE)) $(BUMP_ARRAY)
 
 # The drop at every offset of the parent's bump array across one pitch, in 12.5 um steps.
 IR_JOBS  ?= 4
@@ -277,6 +293,7 @@ ir-positions: $(FINAL_DB) flow/ir_positions.py flow/bump_sources.py
 # The README's picture is committed, so it is drawn small from the routed layout.
 README_PICTURE_base := doc/images/zcmp_layout.png
 README_PICTURE_fast := doc/images/zcmp_fast_layout.png
+README_PICTURE_zcmp32 := doc/images/zcmp32_layout.png
 readme-picture: $(FINAL_DB) flow/picture.tcl
 	ZCMP_DEF=$(FINAL_DEF) ZCMP_IMAGE=$(realpath .)/$(README_PICTURE_$(GRADE)) ZCMP_IMAGE_WIDTH=640 \
 	  $(call viewer_command,flow/picture.tcl) > $(PNR_DIR)/readme_picture.log 2>&1
@@ -302,15 +319,18 @@ ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff/full
 PROJECT_CHECKS_base := check-floorplan own-checks read-views \
                        register-gate-check register-gate-check-base register-gate-check-netlists
 PROJECT_CHECKS_fast := check-floorplan own-checks read-views
+PROJECT_CHECKS_zcmp32 := check-floorplan own-checks read-views lanes8-check
 PROJECT_CHECKS   ?= $(PROJECT_CHECKS_$(GRADE))
 ECO_CHECKS       ?= check-floorplan own-checks
 SIGNOFF_VARS_base :=
 SIGNOFF_VARS_fast := -D grade_build=$(BUILD)
+SIGNOFF_VARS_zcmp32 := -D grade_build=$(BUILD)
 SIGNOFF_VARS     := $(SIGNOFF_VARS_$(GRADE))
 READ_VIEWS_base  := READ_VIEW_GRADES=base
 READ_VIEWS_fast  := READ_VIEW_GRADES="base fast"
+READ_VIEWS_zcmp32 := READ_VIEW_GRADES=zcmp32
 
-.PHONY: signoff-base signoff-eco signoff-fast views-fast
+.PHONY: signoff-base signoff-eco signoff-fast views-fast signoff-zcmp32 views-zcmp32
 signoff:
 	$(MAKE) clean
 	$(MAKE) signoff-base
@@ -330,6 +350,12 @@ signoff-fast:
 
 views-fast:
 	$(MAKE) GRADE=fast views
+
+signoff-zcmp32:
+	$(MAKE) GRADE=zcmp32 signoff
+
+views-zcmp32:
+	$(MAKE) GRADE=zcmp32 views
 
 # The 1.1 GHz grade's design description: design.json with the grade's clock periods.
 $(GRADE_DESIGN_fast): design.json flow/settings.tcl

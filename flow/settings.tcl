@@ -17,6 +17,12 @@ set corner_tags {slow SS fast FF}
 # the Makefile reads the table below for the tools that read the SDC without this file.
 set grade_period(base) 1000
 set grade_period(fast) 909
+set grade_period(zcmp32) 1000
+# The 32-lane derivative zcmp32 is built by the same scripts in an outline of its own, with the
+# settings that differ from the 1.0 GHz grade's at the end of this file.
+set grade_lanes(base) 16
+set grade_lanes(fast) 16
+set grade_lanes(zcmp32) 32
 if {![info exists ::env(ZCMP_GRADE)] || ![info exists grade_period($::env(ZCMP_GRADE))]} {
   error "settings.tcl: ZCMP_GRADE must name a grade: [lsort [array names grade_period]]"
 }
@@ -26,6 +32,10 @@ if {[info exists ::env(ZCMP_CLK_PERIOD)] && $::env(ZCMP_CLK_PERIOD) != $grade_pe
 }
 set ::env(ZCMP_CLK_PERIOD) $grade_period($grade)
 set clk_period $grade_period($grade)
+if {[info exists ::env(ZCMP_LANES)] && $::env(ZCMP_LANES) != $grade_lanes($grade)} {
+  error "settings.tcl: ZCMP_LANES is $::env(ZCMP_LANES), but $grade has $grade_lanes($grade) lanes"
+}
+set lanes $grade_lanes($grade)
 
 # CONSTRAINTS
 set func_sdc constraints/zcmp_func.sdc

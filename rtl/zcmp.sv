@@ -1,6 +1,10 @@
 // Depth-tile quadtree compressor, one hard macro with a core and an AXI4-Lite clock.
+`ifndef ZCMP_LANES
+`define ZCMP_LANES 16
+`endif
+
 module zcmp #(
-  parameter int LANES = 16
+  parameter int LANES = `ZCMP_LANES                 // 8, 16 or 32; zcmp32 sets 32 by its define
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -50,6 +54,9 @@ module zcmp #(
   output logic [7:0]   scan_out
 );
 
+  localparam int BANKS = (LANES == 32) ? 4 : 3;
+  localparam int TAG_BITS = (LANES == 32) ? 3 : 2;
+
   // RESETS
   logic core_reset_ports;
   logic core_reset_logic;
@@ -75,9 +82,9 @@ module zcmp #(
   // FRONT TO EVALUATOR
   logic                tile_valid;
   logic [1:0]          tile_bank;
-  logic [1:0]          tile_tag;
+  logic [TAG_BITS-1:0] tile_tag;
   logic                tile_accept;
-  logic [3*64*24-1:0]  bank_pixels;     // bank b, pixel (x,y) at [(64*b + 8*y + x)*24 +: 24]
+  logic [BANKS*64*24-1:0] bank_pixels;     // bank b, pixel (x,y) at [(64*b + 8*y + x)*24 +: 24]
 
   // NODE STACK READ PORT
   logic                node_issue_read;
@@ -86,6 +93,11 @@ module zcmp #(
   logic [6:0]          node_pack_address;
   logic                node_pack_grant;
   logic [63:0]         node_read_data;
+
+  // NODE RECORD WRITE PORT
+  logic                node_write;
+  logic [6:0]          node_write_address;
+  logic [63:0]         node_write_data;
 
   // LEAF RECORD READ PORT
   logic                leaf_read;
@@ -96,7 +108,7 @@ module zcmp #(
   logic                result_valid;
   logic                result_ready;
   logic [1:0]          result_bank;
-  logic [1:0]          result_tag;
+  logic [TAG_BITS-1:0] result_tag;
   logic [1:0]          result_mode;
   logic [10:0]         result_length;
   logic [1:0]          result_tile_form;
@@ -138,6 +150,9 @@ module zcmp #(
     .node_pack_address  (node_pack_address),
     .node_pack_grant    (node_pack_grant),
     .node_read_data     (node_read_data),
+    .node_write         (node_write),
+    .node_write_address (node_write_address),
+    .node_write_data    (node_write_data),
     .bank_release       (bank_release),
     .release_bank       (release_bank),
     .tile_committed     (tile_committed),

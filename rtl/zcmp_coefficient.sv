@@ -1,5 +1,9 @@
 // Plane gradients of the tile and its quadrants from their corner pixels, written as node records.
-module zcmp_coefficient (
+module zcmp_coefficient #(
+  parameter int LANES = 16,
+  localparam int BANKS = (LANES == 32) ? 4 : 3,
+  localparam int TAG_BITS = (LANES == 32) ? 3 : 2
+) (
   input  logic               clk,             // coefficient unit clock
   input  logic               scan_en,
   input  logic               reset_logic,
@@ -10,9 +14,9 @@ module zcmp_coefficient (
   input  logic               row_valid,
   input  logic [2:0]         row_index,
   input  logic [1:0]         row_bank,
-  input  logic [1:0]         row_tag,
+  input  logic [TAG_BITS-1:0] row_tag,
   input  logic [23:0]        row_corner,      // pixel 0 of the staging read data
-  input  logic [3*64*24-1:0] bank_pixels,
+  input  logic [BANKS*64*24-1:0] bank_pixels,
 
   // NODE RECORD WRITE
   output logic               node_write,
@@ -176,12 +180,23 @@ module zcmp_coefficient (
 
   for (genvar y = 0; y < 8; y++) begin : g_y
     for (genvar x = 0; x < 8; x++) begin : g_x
-      always_comb begin
-        case (row_bank)
-          2'd1:    load_pixel[y][x] = bank_pixels[(64 + 8*y + x)*24 +: 24];
-          2'd2:    load_pixel[y][x] = bank_pixels[(128 + 8*y + x)*24 +: 24];
-          default: load_pixel[y][x] = bank_pixels[(8*y + x)*24 +: 24];
-        endcase
+      if (BANKS == 4) begin : g_four_banks
+        always_comb begin
+          case (row_bank)
+            2'd1:    load_pixel[y][x] = bank_pixels[(64 + 8*y + x)*24 +: 24];
+            2'd2:    load_pixel[y][x] = bank_pixels[(128 + 8*y + x)*24 +: 24];
+            2'd3:    load_pixel[y][x] = bank_pixels[(192 + 8*y + x)*24 +: 24];
+            default: load_pixel[y][x] = bank_pixels[(8*y + x)*24 +: 24];
+          endcase
+        end
+      end else begin : g_three_banks
+        always_comb begin
+          case (row_bank)
+            2'd1:    load_pixel[y][x] = bank_pixels[(64 + 8*y + x)*24 +: 24];
+            2'd2:    load_pixel[y][x] = bank_pixels[(128 + 8*y + x)*24 +: 24];
+            default: load_pixel[y][x] = bank_pixels[(8*y + x)*24 +: 24];
+          endcase
+        end
       end
     end
   end
@@ -221,7 +236,7 @@ module zcmp_coefficient (
   logic [23:0] east;
   logic [23:0] south;
   logic [2:0]  operand_node;                   // 0 tile, 1 to 4 quadrants
-  logic [1:0]  operand_tag;
+  logic [TAG_BITS-1:0] operand_tag;
 
   always_ff @(posedge operand_clk) begin
     anchor <= anchor_next;
@@ -247,7 +262,7 @@ module zcmp_coefficient (
   logic [7:0]  first_sums_south;
   logic        first_tile;
   logic [2:0]  first_node;
-  logic [1:0]  first_tag;
+  logic [TAG_BITS-1:0] first_tag;
 
   assign operand_tile = operand_node == 3'd0;
   assign difference_x = {1'b0, east} - {1'b0, anchor};
@@ -280,7 +295,7 @@ module zcmp_coefficient (
   logic        second_plane;
   logic        second_tile;
   logic [2:0]  second_node;
-  logic [1:0]  second_tag;
+  logic [TAG_BITS-1:0] second_tag;
 
   assign tile_product_x = first_negative_x + (first_negative_x << 3) + (first_negative_x << 6);
   assign tile_product_y = first_negative_y + (first_negative_y << 3) + (first_negative_y << 6);
@@ -320,7 +335,7 @@ module zcmp_coefficient (
   assign gradient_y = {gradient_high_y, second_correction_y[7:0]};
 
   assign node_write = second_valid;
-  assign node_write_address = {second_tag, 2'b00, second_node};
+  assign node_write_address = {second_tag, {(4 - TAG_BITS){1'b0}}, second_node};
   assign node_write_data = {15'd0, second_plane, gradient_y, gradient_x};
 
   // STATUS

@@ -1,8 +1,8 @@
 // Front of the core: tile ingest, staging, loader, pixel banks, coefficients and node stack.
 module zcmp_front #(
-  /* verilator lint_off UNUSEDPARAM */
-  parameter int LANES = 16                     // the front is the same for every lane count
-  /* verilator lint_on UNUSEDPARAM */
+  parameter int LANES = 16,
+  localparam int BANKS = (LANES == 32) ? 4 : 3,
+  localparam int TAG_BITS = (LANES == 32) ? 3 : 2
 ) (
   input  logic                clk,
   input  logic                scan_en,
@@ -18,9 +18,9 @@ module zcmp_front #(
   // TILE OFFER
   output logic                tile_valid,
   output logic [1:0]          tile_bank,
-  output logic [1:0]          tile_tag,
+  output logic [TAG_BITS-1:0] tile_tag,
   input  logic                tile_accept,
-  output logic [3*64*24-1:0]  bank_pixels,
+  output logic [BANKS*64*24-1:0] bank_pixels,
 
   // NODE STACK READ PORT
   input  logic                node_issue_read,
@@ -29,6 +29,11 @@ module zcmp_front #(
   input  logic [6:0]          node_pack_address,
   output logic                node_pack_grant,
   output logic [63:0]         node_read_data,
+
+  // NODE RECORD WRITE PORT
+  output logic                node_write,
+  output logic [6:0]          node_write_address,
+  output logic [63:0]         node_write_data,
 
   // BANK RELEASE
   input  logic                bank_release,
@@ -134,10 +139,10 @@ module zcmp_front #(
   logic       row_valid;
   logic [2:0] row_index;
   logic [1:0] row_bank;
-  logic [1:0] row_tag;
+  logic [TAG_BITS-1:0] row_tag;
   logic       loader_busy;
 
-  zcmp_loader u_loader (
+  zcmp_loader #(.LANES(LANES)) u_loader (
     .clk                  (loader_clk),
     .free_clk             (clk),
     .reset_logic          (reset_logic),
@@ -166,7 +171,7 @@ module zcmp_front #(
   );
 
   // PIXEL BANKS
-  zcmp_pixel_banks u_pixel_banks (
+  zcmp_pixel_banks #(.LANES(LANES)) u_pixel_banks (
     .clk             (loader_clk),
     .scan_en         (scan_en),
     .reset_logic     (reset_logic),
@@ -178,12 +183,9 @@ module zcmp_front #(
   );
 
   // COEFFICIENTS
-  logic        node_write;
-  logic [6:0]  node_write_address;
-  logic [63:0] node_write_data;
   logic        coefficient_busy;
 
-  zcmp_coefficient u_coefficient (
+  zcmp_coefficient #(.LANES(LANES)) u_coefficient (
     .clk                (coefficient_clk),
     .scan_en            (scan_en),
     .reset_logic        (reset_logic),

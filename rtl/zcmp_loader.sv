@@ -1,5 +1,10 @@
 // Loader that moves committed tiles from staging into the pixel banks and offers them in order.
-module zcmp_loader (
+module zcmp_loader #(
+  parameter int LANES = 16,
+  localparam int BANKS = (LANES == 32) ? 4 : 3,
+  localparam int TAG_BITS = (LANES == 32) ? 3 : 2,
+  localparam int PENDING_BITS = (BANKS == 4) ? 3 : 2
+) (
   input  logic       clk,                    // loader unit clock
   input  logic       free_clk,               // core clock, not gated
   input  logic       reset_logic,
@@ -24,12 +29,12 @@ module zcmp_loader (
   output logic       row_valid,              // the staging read data holds a row this cycle
   output logic [2:0] row_index,
   output logic [1:0] row_bank,
-  output logic [1:0] row_tag,
+  output logic [TAG_BITS-1:0] row_tag,
 
   // TILE OFFER
   output logic       tile_valid,
   output logic [1:0] tile_bank,
-  output logic [1:0] tile_tag,
+  output logic [TAG_BITS-1:0] tile_tag,
   input  logic       tile_accept,
   input  logic       bank_release,
   input  logic [1:0] release_bank,
@@ -56,59 +61,74 @@ module zcmp_loader (
 
   // LOAD START
   logic [4:0] next_slot;       // next committed tile to load, modulo 32
-  logic [1:0] next_bank;       // tile number modulo 3
-  logic [1:0] next_tag;        // tile number modulo 4
-  logic [2:0] bank_free;
-  logic [2:0] bank_available;
-  logic [2:0] release_mask;
-  logic [2:0] start_mask;
+  logic [1:0] next_bank;       // tile number modulo BANKS
+  logic [TAG_BITS-1:0] next_tag;  // tile number modulo 2**TAG_BITS
+  logic [BANKS-1:0] bank_free;
+  logic [BANKS-1:0] bank_available;
+  logic [BANKS-1:0] release_mask;
+  logic [BANKS-1:0] start_mask;
   logic       next_bank_free;
   logic       waiting;
   logic       last_read;
   logic       start;
 
-  always_comb begin
-    release_mask = 3'b000;
-    if (bank_release) begin
-      case (release_bank)
-        2'd1:    release_mask = 3'b010;
-        2'd2:    release_mask = 3'b100;
-        default: release_mask = 3'b001;
+  if (BANKS == 4) begin : g_four_banks
+    always_comb begin
+      release_mask = 4'b0000;
+      if (bank_release) begin
+        release_mask[release_bank] = 1'b1;
+      end
+    end
+
+    assign next_bank_free = bank_available[next_bank];
+  end else begin : g_three_banks
+    always_comb begin
+      release_mask = 3'b000;
+      if (bank_release) begin
+        case (release_bank)
+          2'd1:    release_mask = 3'b010;
+          2'd2:    release_mask = 3'b100;
+          default: release_mask = 3'b001;
+        endcase
+      end
+    end
+
+    always_comb begin
+      case (next_bank)
+        2'd1:    next_bank_free = bank_available[1];
+        2'd2:    next_bank_free = bank_available[2];
+        default: next_bank_free = bank_available[0];
       endcase
     end
   end
 
   assign bank_available = bank_free | release_mask;
 
-  always_comb begin
-    case (next_bank)
-      2'd1:    next_bank_free = bank_available[1];
-      2'd2:    next_bank_free = bank_available[2];
-      default: next_bank_free = bank_available[0];
-    endcase
-  end
-
   assign waiting = commit_pointer != next_slot;
   assign last_read = read_active & (read_count == 3'd7);
   assign start = clock_open & ~reset_logic & waiting & next_bank_free & (~read_active | last_read);
 
-  always_comb begin
-    case (next_bank)
-      2'd1:    start_mask = {1'b0, start, 1'b0};
-      2'd2:    start_mask = {start, 2'b00};
-      default: start_mask = {2'b00, start};
-    endcase
+  if (BANKS == 4) begin : g_four_starts
+    assign start_mask = {3'b000, start} << next_bank;
+  end else begin : g_three_starts
+    always_comb begin
+      case (next_bank)
+        2'd1:    start_mask = {1'b0, start, 1'b0};
+        2'd2:    start_mask = {start, 2'b00};
+        default: start_mask = {2'b00, start};
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset_logic) begin
       next_slot <= 5'd0;
       next_bank <= 2'd0;
-      next_tag <= 2'd0;
+      next_tag <= '0;
     end else if (start) begin
       next_slot <= next_slot + 5'd1;
-      next_bank <= (next_bank == 2'd2) ? 2'd0 : next_bank + 2'd1;
-      next_tag <= next_tag + 2'd1;
+      next_bank <= (next_bank == 2'(BANKS - 1)) ? 2'd0 : next_bank + 2'd1;
+      next_tag <= next_tag + TAG_BITS'(1);
     end
   end
 
@@ -116,7 +136,7 @@ module zcmp_loader (
   // These flags run on the ungated clock so that no release pulse is missed while the loader sleeps.
   always_ff @(posedge free_clk) begin
     if (reset_logic) begin
-      bank_free <= 3'b111;
+      bank_free <= '1;
     end else begin
       bank_free <= bank_available & ~start_mask;
     end
@@ -124,7 +144,7 @@ module zcmp_loader (
 
   // READ STAGE
   logic [3:0] read_slot;
-  logic [1:0] read_tag;
+  logic [TAG_BITS-1:0] read_tag;
 
   always_ff @(posedge clk) begin
     if (reset_logic) begin
@@ -170,32 +190,32 @@ module zcmp_loader (
   // record 0 are then in place, and the rest follows within three cycles.
   logic       loaded;
   logic       accept;
-  logic [1:0] pending;         // loaded tiles not yet accepted
-  logic [1:0] pending_next;
+  logic [PENDING_BITS-1:0] pending;   // loaded tiles not yet accepted
+  logic [PENDING_BITS-1:0] pending_next;
 
   assign loaded = row_valid & (row_index == 3'd5);
   assign accept = tile_accept & tile_valid;
-  assign pending_next = pending + 2'(loaded) - 2'(accept);
+  assign pending_next = pending + PENDING_BITS'(loaded) - PENDING_BITS'(accept);
 
   always_ff @(posedge clk) begin
     if (reset_logic) begin
-      pending <= 2'd0;
+      pending <= '0;
       tile_valid <= 1'b0;
       tile_bank <= 2'd0;
-      tile_tag <= 2'd0;
+      tile_tag <= '0;
     end else begin
       pending <= pending_next;
-      tile_valid <= pending_next != 2'd0;
+      tile_valid <= pending_next != '0;
       if (accept) begin
-        tile_bank <= (tile_bank == 2'd2) ? 2'd0 : tile_bank + 2'd1;
-        tile_tag <= tile_tag + 2'd1;
+        tile_bank <= (tile_bank == 2'(BANKS - 1)) ? 2'd0 : tile_bank + 2'd1;
+        tile_tag <= tile_tag + TAG_BITS'(1);
       end
     end
   end
 
   // STATUS
-  assign busy = read_active | row_valid | (pending != 2'd0);
+  assign busy = read_active | row_valid | (pending != '0);
   // This may keep the clock one edge longer than needed, which costs nothing.
-  assign wake = read_active | waiting | commit | loaded | (pending != 2'd0);
+  assign wake = read_active | waiting | commit | loaded | (pending != '0);
 
 endmodule

@@ -1,5 +1,8 @@
-// Three pixel banks of eight rows, each row written whole from a staging row.
-module zcmp_pixel_banks (
+// Pixel banks of eight rows, each row written whole from a staging row.
+module zcmp_pixel_banks #(
+  parameter int LANES = 16,
+  localparam int BANKS = (LANES == 32) ? 4 : 3
+) (
   input  logic                clk,            // loader unit clock
   input  logic                scan_en,
   input  logic                reset_logic,
@@ -7,10 +10,10 @@ module zcmp_pixel_banks (
   input  logic [1:0]          write_bank_next,
   input  logic [2:0]          write_row_next,
   input  logic [191:0]        write_data,
-  output logic [3*64*24-1:0]  bank_pixels
+  output logic [BANKS*64*24-1:0] bank_pixels
 );
 
-  for (genvar bank = 0; bank < 3; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar row = 0; row < 8; row++) begin : g_row
 
       // ROW GATE

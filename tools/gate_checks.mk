@@ -42,9 +42,9 @@ endef
 # RTL
 gate-check:
 	@echo "gate check of the RTL in $(SIM)"
-	$(call gate_sim,$(GATE_DIR)/rtl.log,$(GATE_MODELS) $(GATE_RTL) $(GATE_BENCH))
+	$(call gate_sim,$(GATE_DIR)/rtl.log,$(LANE_DEFINE) $(GATE_MODELS) $(GATE_RTL) $(GATE_BENCH))
 	@echo "gate check of the RTL in Verilator"
-	$(call gate_verilator,verilator_rtl,$(GATE_MODELS) $(GATE_RTL) $(GATE_BENCH))
+	$(call gate_verilator,verilator_rtl,$(LANE_DEFINE) $(GATE_MODELS) $(GATE_RTL) $(GATE_BENCH))
 
 # NETLISTS
 # Both netlists are flat, so the bench takes the escaped instance names.

@@ -14,13 +14,13 @@ $(SIM_BUILD):
 # poppy starts every register and memory at X, so an output that some reset does not reach stays X.
 .PHONY: reset-check reset-check-short
 reset-check: | $(SIM_BUILD)
-	poppy sim --threads $(SIM_THREADS) --top zcmp_reset_check_tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_reset_check_tb.sv +reset_cycles=32 > $(SIM_BUILD)/reset_check.log 2>&1 || (tail -20 $(SIM_BUILD)/reset_check.log; exit 1)
+	poppy sim --threads $(SIM_THREADS) --top zcmp_reset_check_tb $(LANE_DEFINE) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_reset_check_tb.sv +reset_cycles=32 > $(SIM_BUILD)/reset_check.log 2>&1 || (tail -20 $(SIM_BUILD)/reset_check.log; exit 1)
 	grep -q '^RESET CHECK PASS' $(SIM_BUILD)/reset_check.log
 	grep '^RESET CHECK' $(SIM_BUILD)/reset_check.log
 
 # A reset of one core cycle, far below the minimum, must fail the check, which shows that it can.
 reset-check-short: | $(SIM_BUILD)
-	! poppy sim --threads $(SIM_THREADS) --top zcmp_reset_check_tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_reset_check_tb.sv +reset_cycles=1 > $(SIM_BUILD)/reset_check_short.log 2>&1
+	! poppy sim --threads $(SIM_THREADS) --top zcmp_reset_check_tb $(LANE_DEFINE) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_reset_check_tb.sv +reset_cycles=1 > $(SIM_BUILD)/reset_check_short.log 2>&1
 	grep '^RESET CHECK FAIL' $(SIM_BUILD)/reset_check_short.log
 
 # TESTBENCH IN THE SIMULATOR
@@ -29,7 +29,40 @@ BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', '
 .PHONY: bench-sim
 bench-sim: | $(SIM_BUILD)
 	for run in $(BENCH_RUNS); do \
-	  poppy sim --threads $(SIM_THREADS) --top zcmp_tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_tb.sv $${run//,/ } +period_ns=1 > $(SIM_BUILD)/bench_$${run#+test=}.log 2>&1; \
+	  poppy sim --threads $(SIM_THREADS) --top zcmp_tb $(LANE_DEFINE) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_tb.sv $${run//,/ } +period_ns=1 > $(SIM_BUILD)/bench_$${run#+test=}.log 2>&1; \
 	  tail -1 $(SIM_BUILD)/bench_$${run#+test=}.log | grep -q '^BENCH PASS' || { echo "$$run failed"; exit 1; }; \
 	  echo "$$run: BENCH PASS"; \
 	done
+
+# THE 8-LANE CONFIGURATION
+# LANES = 8 is legal but gets no layout: it must synthesize and pass short runs of the testbench
+# and of the rate bench, with every tile held to 192/8 = 24 cycles. The testbench's workload run
+# is left out, because it holds one-leaf tiles to 8 cycles at every lane count, and a one-leaf
+# tile's decision comes in cycle 11 at 8 lanes.
+LANES8_DIR  := build/lanes8
+LANES8_RUNS := +test=directed +test=random +test=backpressure +test=framing +test=registers
+LANES8_RATE_RUNS := +test=split_533 +test=worst_back_to_back
+.PHONY: lanes8-check lanes8-synth
+lanes8-check: lanes8-synth
+	@mkdir -p $(LANES8_DIR)
+	@for run in $(LANES8_RUNS); do \
+	  poppy sim --threads $(SIM_THREADS) --top zcmp_tb +define+ZCMP_LANES=8 $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_tb.sv $$run +period_ns=1 \
+	    > $(LANES8_DIR)/bench_$${run#+test=}.log 2>&1; \
+	  tail -1 $(LANES8_DIR)/bench_$${run#+test=}.log | grep -q '^BENCH PASS' || { echo "LANES8 CHECK FAILED: $$run"; tail -5 $(LANES8_DIR)/bench_$${run#+test=}.log; exit 1; }; \
+	  echo "8 lanes, $$run: BENCH PASS $$(grep -h '^FIGURE .*tile_cycles' $(LANES8_DIR)/bench_$${run#+test=}.log | tr '\n' ' ')"; \
+	done
+	@for run in $(LANES8_RATE_RUNS); do \
+	  poppy sim --threads $(SIM_THREADS) --top zcmp_rate_tb +define+ZCMP_LANES=8 $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_rate_tb.sv $$run +period_ns=1 \
+	    > $(LANES8_DIR)/rate_$${run#+test=}.log 2>&1; \
+	  tail -1 $(LANES8_DIR)/rate_$${run#+test=}.log | grep -q '^BENCH PASS' || { echo "LANES8 CHECK FAILED: rate bench $$run"; tail -5 $(LANES8_DIR)/rate_$${run#+test=}.log; exit 1; }; \
+	  echo "8 lanes, rate bench $$run: BENCH PASS"; \
+	done
+	@echo "LANES8 CHECK PASSED: 8 lanes synthesize and pass $(words $(LANES8_RUNS) $(LANES8_RATE_RUNS)) short runs"
+
+lanes8-synth: $(LANES8_DIR)/synth/synth.v
+$(LANES8_DIR)/synth/synth.v: $(RTL_SOURCES) $(SDC_FILES) $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	ZCMP_LANES=8 $(call synth_command,$(@D),$(FUNC_SDC),$(RTL_SOURCES)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; echo "LANES8 CHECK FAILED: synthesis"; exit 1; }
+	@grep -q "^module zcmp" $@ || { echo "LANES8 CHECK FAILED: no netlist"; exit 1; }
+	@cat $(@D)/synth_vt.rpt

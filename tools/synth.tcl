@@ -33,7 +33,12 @@ set_design_rules -same_polarity -keep_macros
 set_clock_gating -off
 
 # DESIGN
-read_slang -top zcmp {*}$rtl_files
+# The lane count comes from a define, so that one RTL builds every configuration.
+set defines {}
+if {[info exists ::env(ZCMP_LANES)]} {
+  lappend defines -D ZCMP_LANES=$::env(ZCMP_LANES)
+}
+read_slang -top zcmp {*}$defines {*}$rtl_files
 link_design zcmp
 read_sdc -read_dir /opt/signoff $sdc_file
 
