@@ -65,7 +65,9 @@ marked open is not yet in the project.
        region of 32 records in both record memories. The record layout
        follows ``LANES``
      - ``test=backpressure`` (all tags live behind a stalled packer),
-       ``test=random``. Runs at 8 and 32 lanes: open
+       ``test=random``. At 32 lanes ``+test=tags_backpressure`` of
+       ``tb/zcmp_rate_tb.sv``, 3-bit tags wrapping while both outputs stall:
+       open. Short runs at 8 lanes: open
    * - R6
      - A tile whose quadrants all split into constant 2x2 nodes has 16
        leaves, so a packer of one node a cycle needs 16 cycles or more, and
@@ -273,3 +275,85 @@ marked open is not yet in the project.
        routed layout and the shift constraints, and the small parent netlist
        reads both sets
      - ``make read-views``, ZCMP integration notes, Timing views
+
+32-lane derivative
+------------------
+
+The plan for ``zcmp32`` (ZCMP specification, The 32-lane derivative) was
+read against the 16-lane specification and RTL, with its cases worked by
+hand and nothing simulated. The plan was changed for every finding below.
+Every row is open until its run is in the project. The ``+test`` runs below
+are those of the rate testbench ``tb/zcmp_rate_tb.sv`` at 32 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The packer takes the next tile's result only after a tile's last
+       step, so a tile costs its steps plus one cycle. A stream of 421-bit
+       tiles whose 2x2 nodes are all constant (8 steps) then runs at 9
+       cycles a tile. A 533-bit tile, the same with the two southern 2x2
+       nodes of Q3 made planes, has its last step cross a word, adds an end
+       step and takes 10
+     - high
+     - At 32 lanes the packer holds a second tile result and takes it during
+       the last step. A tile's final partial word is written from the merge
+       stage in the next tile's first cycle, so there is no end step
+     - Open. ``+test=split_533`` and ``+test=stream_421``, each at most 8
+       cycles a tile, and ``split_tile_cycles`` of ``test=workload`` in the
+       top-level testbench at 32 lanes
+   * - D2
+     - The issue stage's one node-stack read port must deliver the records
+       of the tile and its four quadrants within the four cycles after the
+       coefficient unit writes them, and Q3's record is readable only in the
+       last of them. Q2 and Q3 issue a cycle late, so a split tile takes 9
+       cycles, or the bank hold grows to 33 cycles (8.25 a tile with four
+       banks)
+     - high
+     - The issue stage captures each record from the coefficient unit's
+       write port into its own registers, five for each of two tiles, and
+       reads no memory. One node stack remains, read by the packer alone
+     - Open. ``+test=worst_back_to_back``, back-to-back worst-case tiles at
+       8 cycles with the input cycles of every tile reported, and the placed
+       timing of the record capture path in the ZCMP release 1.4 run record
+   * - D3
+     - The first area estimate of the derivative assumed 0.158 um2 a placed
+       cell, where the routed 16-lane block used 0.175 with its taps. 62,000
+       cells and the macros then fill about 14,000 um2, and the 190 x 127 um
+       outline drawn from the estimate would be near 60% utilized
+     - medium
+     - Area redone at 0.176 um2 a placed cell, about 25,500 um2 beside the
+       keep-out. The first outline is about 200 x 133 um with a 27 um
+       keep-out, and the output buffer goes in two columns of two with the
+       metadata macro west of them
+     - Open. The first synthesis cell count, the placed utilization at the
+       first outline, and the outline fixed from the first routed area, in
+       the ZCMP release 1.4 run record
+   * - D4
+     - The schedule freed the evaluator after 6 cycles for a split tile
+       whose quadrants are all leaves, and kept the checks-to-decision
+       reduction at 16 lanes. The decision of Q2 and Q3 that frees cycle 7
+       arrives in cycle 7, and the tile decision reduces all 32 lanes of
+       each of its two groups
+     - low
+     - The schedule now gives every tile at most 8 issue cycles, and the
+       tile decision one more AND level. That half of the loop had +343 ps
+       of slack at SS at 16 lanes
+     - Open. ``make loop-report`` on the ``zcmp32`` layout, both halves of
+       the loop with their slack at SS, placed and routed, in the ZCMP
+       release 1.4 run record
+
+Two further cases come from the derivative's port budget and tags rather
+than from a finding (ZCMP specification, Memories). Both are open:
+
+- a run of raw tiles after a long stall of ``m_axis_data_tready`` must keep
+  8 cycles a tile through the two-port output buffer (``+test=raw_after_stall``)
+- tiles under random and long stalls on both outputs, so that staging fills
+  and the 3-bit tags wrap many times with every bank held, must all come out
+  exact and in order (``+test=tags_backpressure``)

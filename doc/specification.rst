@@ -5,7 +5,8 @@ ZCMP compresses 8x8 D24 depth tiles on their way from a render back end to
 DRAM. It is one flat ASAP7 hard macro, ``zcmp``, closed at 1.0 GHz at SS
 (0.63 V, 100 C) with hold closed at FF. A second grade of the same block,
 outline and pins is closed at 1.1 GHz. The GPU holds four of them, one per
-render back end.
+render back end. A derivative, ``zcmp32``, is the same block with 32 lanes in
+its own outline, and takes every tile at the ingest rate.
 
 A tile arrives as eight 192-bit rows on an AXI4-Stream input and is staged.
 The evaluator tests the whole tile, then its 4x4 and 2x2 quadrants, as a
@@ -43,8 +44,9 @@ staging                       16 tile slots in three register files, one 64-bit
                               third of each row in each
 loader                        Copies a staged tile into a free pixel bank and
                               passes the corner pixels to the coefficient unit
-pixel banks                   Three banks of 64 x 24 bits. Their roles (load,
-                              evaluate, pack) rotate, one tile each
+pixel banks                   Three banks of 64 x 24 bits (four at 32 lanes).
+                              Their roles (load, evaluate, pack) rotate, one
+                              tile each
 coefficient                   Tile and quadrant gradients as constant
                               multiplications, written to the node stack during
                               the load
@@ -57,9 +59,10 @@ sequencer                     Reduces the lane flags to a registered decision
                               per node, sums the stream length and decides raw
 packer                        Walks the tree in pre-order, one step a cycle,
                               into a two-word funnel shifter
-output buffer, metadata FIFO  Word and metadata FIFOs in single-port SRAMs,
-                              each followed by a two-entry skid buffer at the
-                              port
+output buffer, metadata FIFO  Word and metadata FIFOs in single-port SRAMs
+                              (the word FIFO in four two-port register files
+                              at 32 lanes), each followed by a two-entry skid
+                              buffer at the port
 control                       AXI4-Lite slave and register file on
                               ``s_axil_aclk``, counters on ``clk``
 ============================  =================================================
@@ -235,6 +238,77 @@ divide-by-two of ``clk`` and those paths are timed as synchronous paths.
 Offsets, access, reset values and the ordering rules are given in ZCMP
 interface, Registers.
 
+Lane counts
+-----------
+
+``LANES`` is a parameter of every module and takes the values 8, 16 and 32.
+The top module ``zcmp`` takes its default from the define ``ZCMP_LANES``,
+which is 16 unless the design description sets it, and every module derives
+its bank count and tag width from ``LANES`` in the same way. The low byte of
+the ID register reads the lane count (ZCMP interface, Registers).
+
+===============================  ===========  ===========  ===========
+Item                             8 lanes      16 lanes     32 lanes
+===============================  ===========  ===========  ===========
+Level                            none         ``zcmp``     ``zcmp32``
+Group of Z-order pixels          8            16           32
+Lane groups of four              2            4            8
+Issue cycles a tile, at most     24           12           8
+Pixel banks                      3            3            4
+Tag bits                         2            2            3
+Regions in each record memory    4 of 32      4 of 32      8 of 16
+ID register                      0x5A43_0008  0x5A43_0010  0x5A43_0020
+===============================  ===========  ===========  ===========
+
+``zcmp`` is built at 16 lanes from ``design.json`` in both speed grades, and
+at 16 lanes the RTL is release 1.3's. It must prove equal to release 1.3's
+RTL by equivalence, and both 16-lane grades must rebuild to the same DEF.
+Logic that only another lane count needs is therefore placed in generate
+branches or behind constant conditions that fold away at 16.
+
+Eight lanes is a legal configuration. It must elaborate, synthesize and pass
+short testbench runs, with a goal of 24 cycles a tile (192 / ``LANES``), and
+it gets no layout.
+
+The 32-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 16 lanes a tile that splits every quadrant holds the tile input for 12
+cycles against the 8 of ingest, so a back end that draws dense geometry
+stalls behind the block. ``zcmp32`` removes that stall by taking every tile,
+the worst case included, in 8 cycles. It is the same RTL with ``LANES`` = 32,
+set by the define ``ZCMP_LANES`` = 32 in its own design description
+(``design_zcmp32.json``). The top module is still ``zcmp``, so the testbench
+runs unchanged and reads 32 from the ID register. The derivative is a level
+of its own, with the configuration ``signoff/zcmp32.toml`` and the limits
+``signoff/zcmp32.limits.toml``, closed at 1.0 GHz only.
+
+These parts of the specification hold for ``zcmp32`` as written:
+
+- the ports, the pin sides, the port budgets and the skid buffers
+- both clocks, with setup at SS and hold at FF, the uncertainties, the
+  derates and both modes
+- both resets, their effect and their minimum length of 16 cycles
+- signals on M1 to M7, power on M8 and M9, the keep-out rules and a static
+  drop under 3% on each rail
+- the power counting (three testbench runs, each SRAM at 1.5 mW in the grid
+  analysis) and its targets, the SLVT share and the share of gated flops
+
+These limits of the specification differ between the two levels:
+
+=================================  ==========  ===================
+Limit                              ``zcmp``    ``zcmp32``
+=================================  ==========  ===================
+Cells, at most                     100,000     124,000
+Worst and split tile cycles        12          8
+Ingest tile cycles                 8           8
+Die area (um2), at most            22,260      fixed at RTL freeze
+=================================  ==========  ===================
+
+Each cell ceiling is twice the planned placed cell count (50,000 and 62,000).
+The schedule, memories, bank hold and outline at 32 lanes are given beside
+the 16-lane ones in the sections below.
+
 Throughput and schedule
 -----------------------
 
@@ -284,15 +358,81 @@ steps and a raw tile 6, within the tile's evaluation cycles. A step is never
 longer than an 8x8 plane leaf, and it is appended to a two-word funnel that
 emits a word when 256 bits are full.
 
-The testbench's sustained run measures both goals with inputs always valid
+The testbench's sustained run measures the goals with inputs always valid
 and outputs always ready. ``FIGURE worst_tile_cycles`` is the steady-state
 interval between metadata beats over at least 32 tiles that split every
 quadrant, alternating compressed tiles whose 2x2 nodes are all constant with
-raw tiles whose 2x2 nodes are all literal. ``FIGURE ingest_tile_cycles`` is
-the same over at least 32 one-leaf tiles. The goals are 12 and 8 cycles at
-16 lanes. ``LANES`` is set after the first synthesis to the legal value whose
-placed cell count lies nearest 50,000. If it moves from 16, the worst-case
-goal becomes 192 / ``LANES`` cycles (at least 8).
+raw tiles whose 2x2 nodes are all literal. ``FIGURE split_tile_cycles`` is
+the same over at least 32 compressed, fully split tiles alone, and ``FIGURE
+ingest_tile_cycles`` over at least 32 one-leaf tiles.
+
+======================  ========  ========
+Figure, at most         16 lanes  32 lanes
+======================  ========  ========
+``worst_tile_cycles``   12        8
+``split_tile_cycles``   12        8
+``ingest_tile_cycles``  8         8
+======================  ========  ========
+
+``LANES`` is set after the first synthesis to the legal value whose placed
+cell count lies nearest 50,000. If it moves from 16, the worst-case goal
+becomes 192 / ``LANES`` cycles (at least 8).
+
+Schedule at 32 lanes
+~~~~~~~~~~~~~~~~~~~~
+
+At 32 lanes a group is 32 consecutive Z-order pixels, which is two
+quadrants (Q0 and Q1, or Q2 and Q3). Lane group g (lanes 4g to 4g + 3) is
+one 2x2 node. The loop keeps its four registers, so a node issued in cycle t
+still steers cycle t + 4.
+
+==============  ===============  =========  =========  ======  =========  =========
+Cycle           0 and 1          2          3          4, 5    6          7
+==============  ===============  =========  =========  ======  =========  =========
+Issue           tile, groups     Q0 and Q1  Q2 and Q3  none    G0 and G1  G2 and G3
+                0 and 1
+Leaf record     0 and 1          2          3                  4          5
+Decision known                                         tile    Q0 and Q1  Q2 and Q3
+                                                       at 5
+==============  ===============  =========  =========  ======  =========  =========
+
+G0 and G1 are the eight 2x2 nodes of Q0 and Q1, one per lane group, issued
+in cycle 6 only if Q0 or Q1 split, and likewise G2 and G3 in cycle 7. Their
+decisions arrive in cycles 10 and 11 and steer nothing. Every tile takes at
+most 8 issue cycles, so every tile is held to the 8 cycles of ingest. A
+one-leaf tile is known at cycle 5 and a split tile whose Q2 and Q3 are
+leaves at cycle 7. Whether the next tile takes the cycles so freed does not
+change the rate, which ingest holds at 8.
+
+The checks-to-decision half of the loop forms two quadrant decisions a
+cycle, each from 16 lanes as at 16 lanes, and the tile decision from all 32
+lanes of each of its two groups. That reduction has one more AND level than
+at 16 lanes, where this half had +343 ps of slack at SS (run record,
+sign-off at RTL freeze). The decision-to-issue half selects into eight lane
+group registers, and the coefficients fan out from them to 32 lanes, twice
+the load of the 16-lane block.
+
+The issue stage reads no memory at 32 lanes. Q2 and Q3 issue one cycle
+after Q0 and Q1, and a single read port cannot deliver the five node records
+in the four cycles after the coefficient unit writes them, because Q3's
+record is readable only in the last of those cycles. Q2 and Q3 would then
+issue a cycle late, and a split tile would take 9 cycles or hold its bank for
+33. The issue stage therefore captures each node record from the
+coefficient unit's write port as it is written, by its address {tag, index}
+and with the layout given under Memories. It holds five records for each of
+two tiles, the tile in issue and the tile being loaded. The node stack is
+then read by the packer alone.
+
+At 16 lanes the packer takes the next tile's result only after a tile's last
+step, so a tile costs its steps plus one cycle, and a tile whose last step
+crosses a word adds an end step. At 32 lanes that would run a stream of
+421-bit tiles (8 steps, every 2x2 node constant) at 9 cycles a tile, and a
+533-bit tile (the same with the two southern 2x2 nodes of Q3 made planes)
+would take 10. The 32-lane packer therefore holds a second tile result in a
+register and takes it during the last step of the current tile. A tile's
+final partial word is written from the merge stage in the next tile's first
+cycle, with no end step. A split tile then takes at most 8 packer cycles and
+a raw tile 6.
 
 Memories
 --------
@@ -313,6 +453,24 @@ output buffer  ``fakeram7_64x256``     33.25 x 46.8  Data word FIFO, with
 metadata FIFO  ``fakeram7_256x32``     8.36 x 42.0   Metadata word FIFO
 =============  ======================  ============  ==========================
 
+At 32 lanes the node stack is read by the packer alone, both record
+memories use 3-bit tags, and the output buffer becomes four register files.
+
+=============  ==========================  ====================================
+Instance       Macro                       Use and address at 32 lanes
+=============  ==========================  ====================================
+staging x3     ``fakeregfile_128x64``      As at 16 lanes
+node stack     ``fakeregfile_128x64``      Node records at {tag[2:0],
+                                           index[3:0]}, read by the packer
+leaf records   ``fakeregfile_128x64``      Residual records at {tag[2:0],
+                                           index[3:0]}
+output buffer  4 x ``fakeregfile_128x64``  Data word FIFO of 128 x 256 bits,
+                                           the four macros side by side with
+                                           64 bits each, one write and one
+                                           read a cycle
+metadata FIFO  ``fakeram7_256x32``         As at 16 lanes
+=============  ==========================  ====================================
+
 Every macro sits behind a wrapper (``zcmp_regfile_128x64``,
 ``zcmp_sram_64x256``, ``zcmp_sram_256x32``). The kit ships timing for these
 macros at the typical corner only, so their timing is derated by 10% and
@@ -323,33 +481,69 @@ its tag its number modulo 4. At most three tiles are live between the start
 of a load and the end of packing, one per bank, so four tags are enough. The
 tag names the tile's region of 32 records in each record memory.
 
+At 32 lanes four banks are needed (see Bank hold budget), so a tile's bank
+is its number modulo 4 and its 3-bit tag its number modulo 8. Each record
+memory then holds 8 regions of 16 records, enough for the 5 node records and
+6 leaf records of a tile.
+
 - Node records: index 0 holds the tile and 1 to 4 the quadrants NW, NE, SW,
   SE. A record holds GX at [23:0], GY at [47:24] and the plane-available bit
-  at [48]. The issue stage reads each record once per tile and has priority
-  over the packer, which reads the gradients of plane leaves.
-- Leaf records: one record per issued group at the leaf-record index of the
-  schedule. Lane l's residual is at [2l+1:2l], so a record holds 2 x
-  ``LANES`` bits (two words a group at 32 lanes).
+  at [48], with [63:49] zero. At 8 and 16 lanes the issue stage reads each
+  record once per tile and has priority over the packer, which reads the
+  gradients of plane leaves. At 32 lanes the issue stage captures the
+  records as they are written and only the packer reads them.
+- Leaf records: one record per issued group. Lane l's residual is at
+  [2l+1:2l], so a record holds 2 x ``LANES`` bits (16, 32 or 64). The node
+  flags are not stored, because the forms travel to the packer with the tile
+  result.
 
-=============  ====================  ==========================================
-Macro          Limit                 Port use per tile at 16 lanes
-=============  ====================  ==========================================
-staging        1 write, 1 read       8 writes (ingest) and 8 reads (loader) on
-                                     separate ports
-node stack     1 write, 1 read       5 writes, up to 5 issue reads and 5 packer
-                                     reads
-leaf records   1 write, 1 read       Up to 12 writes and 12 reads
-output buffer  1 access              1 to 4 words compressed or 6 raw, each
-                                     written and read once, or none through
-                                     the bypass. 0.5 words a cycle under
-                                     backpressure
-metadata FIFO  1 access              1 write and 1 read
-=============  ====================  ==========================================
+=====  ========================================================================
+Lanes  Leaf-record index
+=====  ========================================================================
+8      Issue slot 0 to 23: tile groups 0 to 7, quadrant groups 8 to 15 and 2x2
+       groups 16 to 23, two groups per quadrant at each level
+16     Issue slot 0 to 11, the leaf-record row of the schedule
+32     0 and 1 the tile groups, 2 Q0 and Q1, 3 Q2 and Q3, 4 the 2x2 nodes of
+       Q0 and Q1, 5 those of Q2 and Q3
+=====  ========================================================================
+
+At 32 lanes lane l of record k holds the residual of the tile's Z-order
+pixel 32 (k mod 2) + l, against the node of that record's level. A 2x2
+group's record is written only when the group is issued.
+
+=============  ================  ======================  ======================
+Macro          Limit             Port use per tile at    Port use per tile at
+                                 16 lanes (12 cycles)    32 lanes (8 cycles)
+=============  ================  ======================  ======================
+staging        1 write, 1 read   8 writes (ingest) and   As at 16 lanes
+                                 8 reads (loader) on
+                                 separate ports
+node stack     1 write, 1 read   5 writes, up to 5       5 writes and up to 5
+                                 issue reads and 5       packer reads
+                                 packer reads
+leaf records   1 write, 1 read   Up to 12 writes and 12  Up to 6 writes and 6
+                                 reads                   reads
+output buffer  1 access at 16    1 to 4 words            1 to 4 words
+               lanes, 1 write    compressed or 6 raw,    compressed or 6 raw,
+               and 1 read at 32  each written and read   each written and read
+                                 once, or none through   once
+                                 the bypass. 0.5 words
+                                 a cycle under
+                                 backpressure
+metadata FIFO  1 access          1 write and 1 read      As at 16 lanes
+=============  ================  ======================  ======================
 
 Limits are per cycle. The output buffer has a register bypass when it is
 empty, and its writes and reads alternate when both wait. A raw tile is
 output-bound at 12 cycles when the consumer stalls and the buffer is in use,
 and a compressed tile of at most 4 words in 8 cycles fits the same rate.
+
+At 32 lanes the port use of every memory must fit 8 cycles. The 16-lane node
+stack would have to serve 5 issue and up to 5 packer reads in that time, and
+the single-port output buffer, once it holds words after a stall, would keep
+a run of raw tiles at 12 cycles. The 32-lane output buffer writes and reads
+in the same cycle, so the consumer sees 6 raw words in 8 cycles whether or
+not the buffer holds words.
 
 Bank hold budget
 ~~~~~~~~~~~~~~~~
@@ -371,24 +565,41 @@ tile is offered as soon as rows 0 to 3 and record 0 are in place, and issue
 starts in the last cycle of the load. Together with the packer's merged split
 bit this gives back 2 cycles, so the handoffs have 5.
 
-=========================================================  ====================
-Step                                                       Cycle, from load
-                                                           start S
-=========================================================  ====================
-Rows read in that order                                    S to S + 7
-Tile offered (rows 0 to 3 and record 0 in place)           S + 6
-Issue cycles 0 to 11 (rows 4 to 7 final from S + 8)        S + 7 to S + 18
-Last decision, four cycles after the last issue            S + 22
-Tile result to the packer, at most 2 cycles later          S + 24
-Packer steps, the first at most 2 cycles after the result  S + 26 to S + 33
-Bank released, at most 2 cycles after its last read        S + 35
-Next load of the bank                                      S + 36
-=========================================================  ====================
+=========================================================  =================  =================
+Step                                                       Cycle at 16 lanes  Cycle at 32 lanes
+=========================================================  =================  =================
+Rows read in that order                                    S to S + 7         S to S + 7
+Tile offered (rows 0 to 3 and record 0 in place)           S + 6              S + 6
+Issue cycles (rows 4 to 7 final from S + 8)                S + 7 to S + 18    S + 7 to S + 14
+Last decision, four cycles after the last issue            S + 22             S + 18
+Tile result to the packer, at most 2 cycles later          S + 24             S + 20
+Packer steps, the first at most 2 cycles after the result  S + 26 to S + 33   S + 22 to S + 29
+Bank released, at most 2 cycles after its last read        S + 35             S + 31
+Next load of the bank                                      S + 36             S + 32
+=========================================================  =================  =================
 
-The chain fills 36 cycles exactly when every handoff takes its longest
-allowed time, and each handoff that is quicker gives a cycle of margin. A
-one-leaf tile releases its bank by S + 20, within the 24 cycles that three
-banks give at 8 cycles a tile.
+Cycles count from the load's start S. At 16 lanes the chain fills 36 cycles
+exactly when every handoff takes its longest allowed time, and each handoff
+that is quicker gives a cycle of margin. A one-leaf tile releases its bank
+by S + 20, within the 24 cycles that three banks give at 8 cycles a tile.
+
+At 32 lanes a tile enters every 8 cycles, so three banks would give each
+bank only 24 cycles and four are needed. Four banks give 32 cycles, and the
+32-lane chain fills them exactly with every handoff at its bound, which
+leaves no margin. Each handoff must therefore meet its bound, or the block
+falls below one tile in 8 cycles:
+
+- the tile is offered by S + 6, with record 0 captured by the issue stage
+- the tile result reaches the packer at most 2 cycles after the last
+  decision
+- the packer's first step comes at most 2 cycles after the result
+- the bank is released at most 2 cycles after the packer's last read of it
+- the next load of the bank starts in the cycle after the release
+
+The next tile's result reaches the packer at S + 28, one cycle before this
+tile's last step at S + 29. The packer holds it in its second result
+register, takes it during that step and starts the next tile at S + 30, in
+which cycle it also writes this tile's final partial word.
 
 Clocks
 ------
@@ -584,7 +795,9 @@ Raw by length                              10     15.6%   11 or 12
 By the schedule, 16 of the 40 split tiles have a leaf Q3 and take 11 cycles,
 which gives a model estimate of T = 656 / 64 = 10.25 cycles and an idle budget
 of (0.40 - 10.25/32) / (1 - 10.25/32) = 11.7%. The sustained run prints the T
-that counts, and the idle budget follows from it.
+that counts, and the idle budget follows from it. At 32 lanes every class
+takes 8 cycles, so the model gives T = 8 and an idle budget of 20%, and the
+15% idle target is the tighter of the two.
 
 The Vt mix is RVT first (flops and clock buffers), then LVT, and SLVT only
 where timing needs it, at most 35% of cells.
@@ -668,6 +881,66 @@ straps. M6 and M8 both run horizontally, so vertical M7 straps (0.544 um
 wide every 10.8 um) join them, and signal routing on M7 keeps the tracks
 between them. The block's supply pins are on M9 and signals use M1 to M7. The grid
 analysis and the IR budget are given in ZCMP integration notes, Power.
+
+Outline at 32 lanes
+~~~~~~~~~~~~~~~~~~~
+
+The figures in this subsection are the plan's estimate for ``zcmp32``, from
+which its first outline is drawn. Scaling the first synthesis of the 16-lane
+block gives about 48,000 synthesized and 58,000 placed cells at 32 lanes.
+The fourth pixel bank (1,536 flops), the per-tag node flags in the sequencer
+and the issue stage's record registers add about 4,000, so we plan for about
+62,000 placed cells and 10 macros. We count 0.176 um2 a placed cell, taps
+included, a little above the 0.175 that the routed 16-lane block used at
+freeze (7,690 um2 of cells and taps for 43,849 placed cells).
+
+=================================================  ======  ========  ======
+Item (32 lanes, estimate)                          Count   um2 each  um2
+=================================================  ======  ========  ======
+Placed cells, taps included                        62,000  0.176     10,910
+Register files (staging, records, output buffer)   9       280.9     2,528
+Metadata macro                                     1       351.1     351
+Cells and macros                                                     13,790
+=================================================  ======  ========  ======
+
+At 54% the cells and macros need about 25,540 um2 of core beside the
+keep-out. With a 3:2 core of height H and a keep-out of side H/5 the free
+area is 1.46 H^2, so H is about 132 um and the width about 198 um. We take a
+first outline of about 200 x 133 um with a keep-out of about 27 x 27 um at
+the north-east corner, which leaves 25,890 um2 of free core for the estimate
+to fill to 53.3%. The die is a few microns larger on each side, as for
+``zcmp``.
+
+- The bands keep the order of the data flow: the staging column flush on
+  the west edge (100.8 um of the 133 um edge), then ingest, loader, the four
+  banks and the coefficient unit, then the lane band with the node stack and
+  leaf records on its north side, then the packer, and the output buffer and
+  metadata FIFO on the east edge below the keep-out.
+- The four output-buffer register files would stack to 134.4 um, more than
+  the about 106 um of east edge below the keep-out. They are placed in two
+  columns of two (67.2 um tall), with the metadata macro west of them, in an
+  arrangement that keeps the 256-bit word path short and leaves channels for
+  the output pins.
+- Pins keep their sides: tile input west, outputs east, AXI4-Lite south and
+  scan north.
+
+Final outline of ``zcmp32``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The outline of ``zcmp32`` is fixed at RTL freeze from its first routed area,
+in the way the 16-lane outline was, and the die area then joins the
+derivative's limits. Until then every entry below is open.
+
+=========================  ===================
+Item                       Value
+=========================  ===================
+Core (rows x sites)        fixed at RTL freeze
+Core (um)                  fixed at RTL freeze
+Die (um)                   fixed at RTL freeze
+Keep-out side (um)         fixed at RTL freeze
+Die area limit (um2)       fixed at RTL freeze
+Utilization at freeze      fixed at RTL freeze
+=========================  ===================
 
 Spare cells
 ~~~~~~~~~~~
