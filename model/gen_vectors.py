@@ -13,7 +13,9 @@ import zcmp_model as model  # noqa: E402
 
 SCRIPT = "model/gen_vectors.py"
 DEFAULT_OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
-SET_NAMES = ("directed", "forced", "random", "worst", "split", "ingest", "scene")
+SET_NAMES = ("directed", "forced", "random", "worst", "split", "ingest", "scene",
+             "rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw")
+FORCED_SETS = ("forced", "rate_raw")
 FAR_PLANE = model.PIXEL_MASK
 
 PAIR_BITS = {"C": 26, "P": 82, "L": 97}
@@ -446,6 +448,143 @@ def ingest_tiles():
     return results
 
 
+# RATE SETS
+def packer_steps(tree):
+    # Step sizes in bits as the specification's packer takes them: the tile
+    # leaf, a quadrant leaf, or a quadrant's split bit with two 2x2 nodes.
+    # The tile's split bit rides with the first quadrant step.
+    if tree.form != model.SPLIT:
+        return [tree.bits]
+    steps = []
+    for quadrant in tree.children:
+        if quadrant.form != model.SPLIT:
+            steps.append(quadrant.bits)
+        else:
+            pairs = [pair.bits for pair in quadrant.children]
+            steps += [1 + pairs[0] + pairs[1], pairs[2] + pairs[3]]
+    steps[0] += 1
+    return steps
+
+
+def last_step_crosses_word(result):
+    steps = packer_steps(result.tree)
+    start = sum(steps[:-1])
+    return start // model.WORD_BITS != (start + steps[-1] - 1) // model.WORD_BITS
+
+
+def fully_split(result):
+    tree = result.tree
+    return tree.form == model.SPLIT and all(q.form == model.SPLIT for q in tree.children)
+
+
+def compressed_split_forms(rng):
+    pair_forms = ["".join(forms) for forms in itertools.product("CPL", repeat=4)]
+    while True:
+        quadrant_forms = [rng.choice(pair_forms) for _ in range(4)]
+        if 1 + sum(quadrant_bits(form) for form in quadrant_forms) <= 1022:
+            return quadrant_forms
+
+
+def tile_of_forms(name, quadrant_forms, rng, length=None, mode=model.MODE_COMPRESSED):
+    result = model.compress_tile(tile_from_forms(quadrant_forms, rng))
+    require(result.tree.signature() == signature_of_forms(quadrant_forms),
+            f"{name}: tree {result.tree.signature()}")
+    require(result.mode == mode, f"{name}: mode {result.mode}, expected {mode}")
+    require(length is None or result.length == length,
+            f"{name}: length {result.length}, expected {length}")
+    return name, result
+
+
+def rate_split_tiles():
+    # The 533-bit tile, whose last packer step (the two plane 2x2 nodes of Q3)
+    # crosses from word 1 into word 2, fills the first 16 tiles and every even
+    # tile after them, so it follows both itself and other split tiles.
+    rng = random.Random(0x2C11)
+    results = []
+    for index in range(48):
+        if index < 16 or index % 2 == 0:
+            name, result = tile_of_forms(f"rate_split_{index}_533",
+                                         ["CCCC", "CCCC", "CCCC", "CCPP"], rng, 533)
+            require(packer_steps(result.tree)[-1] == 164 and last_step_crosses_word(result),
+                    f"{name}: last step does not cross a word")
+        else:
+            # Every other one of the rest also crosses a word on its last step
+            while True:
+                name, result = tile_of_forms(f"rate_split_{index}", compressed_split_forms(rng), rng)
+                if index % 4 == 1 or last_step_crosses_word(result):
+                    break
+        results.append((name, result))
+    require(all(fully_split(result) for _, result in results), "rate_split has a leaf quadrant")
+    return results
+
+
+def rate_421_tiles():
+    rng = random.Random(0x2C12)
+    return [tile_of_forms(f"rate_421_{index}", ["CCCC"] * 4, rng, 421) for index in range(40)]
+
+
+def rate_worst_tiles():
+    # Raw all-literal tiles between the spec's all-constant worst case and the
+    # longest compressed tile of literal 2x2 nodes (two literal quadrants, 989 bits).
+    rng = random.Random(0x2C13)
+    literal_pairs = sorted(set(itertools.permutations(["LLLL", "LLLL", "CCCC", "CCCC"])))
+    results = []
+    for index in range(48):
+        name = f"rate_worst_{index}"
+        if index % 2 == 0:
+            results.append(tile_of_forms(name, ["LLLL"] * 4, rng, model.RAW_LENGTH,
+                                         model.MODE_RAW_LENGTH))
+        elif index % 4 == 1:
+            results.append(tile_of_forms(name, ["CCCC"] * 4, rng, 421))
+        else:
+            forms = list(literal_pairs[(index // 4) % len(literal_pairs)])
+            results.append(tile_of_forms(name, forms, rng, 989))
+    return results
+
+
+def split_tile(rng):
+    return tile_from_forms(compressed_split_forms(rng) if rng.random() < 0.7
+                           else [rng.choice(["C", "P", "LLLL", "CPLC"]) for _ in range(4)], rng)
+
+
+def rate_random_tiles():
+    rng = random.Random(0x2C14)
+    makers = [piecewise_planes, random_plane, split_tile, random_constant,
+              piecewise_planes, random_pixels, split_tile, random_plane]
+    results = []
+    for index in range(128):
+        maker = makers[index % len(makers)]
+        results.append((f"rate_random_{index}_{maker.__name__}",
+                        model.compress_tile(maker(rng))))
+    counts = form_counts(result for _, result in results)
+    for level, forms in (("tile", "CPS"), ("quadrant", "CPS"), ("pair", "CPL")):
+        for form in forms:
+            require(counts[level][form] > 0, f"rate_random has no {level} {form}")
+    require(counts["mode"][0] and counts["mode"][1], "rate_random lacks a mode")
+    require(sum(fully_split(result) for _, result in results) >= 16,
+            "rate_random has too few fully split tiles")
+    return results
+
+
+def rate_raw_tiles():
+    rng = random.Random(0x2C15)
+    makers = [
+        lambda: constant_block(8, rng.getrandbits(24)),
+        lambda: plane_block(8, rng.randint(3000000, 12000000),
+                            rng.randint(-20000, 20000), rng.randint(-20000, 20000)),
+        lambda: tile_from_forms(["CCCC"] * 4, rng),
+        lambda: tile_from_forms(["LLLL"] * 4, rng),
+        lambda: tile_from_forms(["C", "P", "P", "C"], rng),
+        lambda: [[rng.getrandbits(24) for _ in range(8)] for _ in range(8)],
+    ]
+    results = []
+    for index in range(96):
+        result = model.compress_tile(makers[index % len(makers)](), force_raw=True)
+        require(result.mode == model.MODE_RAW_FORCED, f"rate_raw_{index}: not forced raw")
+        results.append((f"rate_raw_{index}", result))
+    return results
+
+
 # DEPTH SCENE
 def inside(polygon, x, y):
     # Convex polygon in either winding.
@@ -545,6 +684,11 @@ def build_sets():
         "split": split_tiles(),
         "ingest": ingest_tiles(),
         "scene": scene_tiles(),
+        "rate_split": rate_split_tiles(),
+        "rate_421": rate_421_tiles(),
+        "rate_worst": rate_worst_tiles(),
+        "rate_random": rate_random_tiles(),
+        "rate_raw": rate_raw_tiles(),
     }
 
 
@@ -579,7 +723,7 @@ def write_sets(sets, output):
 
 
 def summary(sets):
-    lines = [f"{'set':9} {'tiles':>5} {'words':>5}  tile C/P/S   quadrant C/P/S  "
+    lines = [f"{'set':11} {'tiles':>5} {'words':>5}  tile C/P/S   quadrant C/P/S  "
              "pair C/P/L     mode 0/1/2"]
     for name, results in sets.items():
         counts = form_counts(result for _, result in results)
@@ -587,7 +731,7 @@ def summary(sets):
 
         def triple(level):
             return "/".join(str(value) for value in counts[level].values())
-        lines.append(f"{name:9} {len(results):5} {words:5}  {triple('tile'):12} "
+        lines.append(f"{name:11} {len(results):5} {words:5}  {triple('tile'):12} "
                      f"{triple('quadrant'):15} {triple('pair'):14} {triple('mode')}")
     classes, interval = scene_statistics(sets["scene"])
     shares = ", ".join(f"{key} {value}" for key, value in classes.items())

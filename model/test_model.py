@@ -413,6 +413,52 @@ def test_scene_statistics():
     assert interval == Fraction(41, 4)
 
 
+# RATE SETS
+def test_packer_steps():
+    rng = random.Random(7)
+    leaf = model.compress_tile(constant(5))
+    assert gen_vectors.packer_steps(leaf.tree) == [26]
+    split = model.compress_tile(gen_vectors.tile_from_forms(["CCCC"] * 4, rng))
+    assert gen_vectors.packer_steps(split.tree) == [54, 52] + [53, 52] * 3
+    mixed = model.compress_tile(gen_vectors.tile_from_forms(["C", "PLCC", "P", "LLLL"], rng))
+    steps = gen_vectors.packer_steps(mixed.tree)
+    assert steps == [27, 1 + 82 + 97, 52, 106, 1 + 2 * 97, 2 * 97]
+    assert sum(steps) == mixed.length
+
+
+def test_tile_of_533_bits():
+    rng = random.Random(8)
+    result = model.compress_tile(gen_vectors.tile_from_forms(["CCCC"] * 3 + ["CCPP"], rng))
+    steps = gen_vectors.packer_steps(result.tree)
+    assert result.length == 533 and len(result.words) == 3
+    assert len(steps) == 8 and sum(steps[:-1]) == 369 and steps[-1] == 164
+    assert gen_vectors.last_step_crosses_word(result)
+    assert not gen_vectors.last_step_crosses_word(
+        model.compress_tile(gen_vectors.tile_from_forms(["CCCC"] * 4, rng)))
+
+
+def test_rate_sets():
+    split = gen_vectors.rate_split_tiles()
+    assert len(split) >= 36
+    assert all(gen_vectors.fully_split(result) and result.mode == 0 for _, result in split)
+    assert sum(result.length == 533 for _, result in split) == 16 + (len(split) - 16) // 2
+    assert all(result.length == 533 for _, result in split[:16])
+
+    stream = gen_vectors.rate_421_tiles()
+    assert len(stream) >= 32 and all(result.length == 421 for _, result in stream)
+
+    worst = gen_vectors.rate_worst_tiles()
+    assert all(gen_vectors.fully_split(result) for _, result in worst)
+    assert [result.mode for _, result in worst[:4]] == [1, 0, 1, 0]
+    assert {result.length for _, result in worst} == {421, 989, model.RAW_LENGTH}
+
+    assert len(gen_vectors.rate_random_tiles()) >= 64
+
+    raw = gen_vectors.rate_raw_tiles()
+    assert len(raw) >= 40 and all(result.mode == model.MODE_RAW_FORCED for _, result in raw)
+    assert sum(model.compress_tile(result.pixels).mode == 0 for _, result in raw) > len(raw) // 2
+
+
 # VECTOR FILES
 def test_vectors_are_current(tmp_path):
     first, second = tmp_path / "first", tmp_path / "second"
@@ -454,13 +500,13 @@ def test_vector_files(name):
     for sequence, line in enumerate(meta):
         fields = model.metadata_fields(int(line, 16))
         assert fields["sequence"] == sequence % 256
-        assert fields["mode"] in ((2,) if name == "forced" else (0, 1))
+        assert fields["mode"] in ((2,) if name in gen_vectors.FORCED_SETS else (0, 1))
         span = fields["words"]
         assert last[position:position + span] == ["0"] * (span - 1) + ["1"]
         tile_words = [int(word, 16) for word in words[position:position + span]]
         pixels = [model.unpack_row(int(row, 16)) for row in tiles[8 * sequence:8 * sequence + 8]]
         assert model.decompress_tile(tile_words, int(line, 16)) == pixels
-        expected = model.compress_tile(pixels, force_raw=name == "forced")
+        expected = model.compress_tile(pixels, force_raw=name in gen_vectors.FORCED_SETS)
         assert expected.words == tile_words
         position += span
     assert position == len(words)
