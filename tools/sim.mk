@@ -34,6 +34,20 @@ bench-sim: | $(SIM_BUILD)
 	  echo "$$run: BENCH PASS"; \
 	done
 
+# RATE TESTBENCH
+# The rate cases of tb/zcmp_rate_tb.sv at the build's lane count, each held to max(8, 192/LANES)
+# cycles a tile.
+RATE_RUNS := +test=split_533 +test=stream_421 +test=worst_back_to_back +test=tags_backpressure +test=raw_after_stall
+.PHONY: rate-bench
+rate-bench: | $(SIM_BUILD)
+	@failed=""; for run in $(RATE_RUNS); do \
+	  log=$(SIM_BUILD)/rate_$(LANES)_$${run#+test=}.log; \
+	  poppy sim --threads $(SIM_THREADS) --top zcmp_rate_tb $(LANE_DEFINE) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_rate_tb.sv $$run +period_ns=1 > $$log 2>&1; \
+	  if tail -1 $$log | grep -q '^BENCH PASS'; then echo "$(LANES) lanes, $$run: BENCH PASS $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else echo "$(LANES) lanes, $$run: failed"; tail -3 $$log; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "RATE BENCH FAILED:$$failed"; exit 1; fi; echo "RATE BENCH PASSED at $(LANES) lanes"
+
 # THE 8-LANE CONFIGURATION
 # LANES = 8 is legal but gets no layout: it must synthesize and pass short runs of the testbench
 # and of the rate bench, with every tile held to 192/8 = 24 cycles. The testbench's workload run
