@@ -47,8 +47,9 @@ Port                                    Dir      Width  Clock            Use
                                                                          chains are stitched
 ======================================  =======  =====  ===============  ==========================================
 
-The top parameter ``LANES`` (16 by default, legal 8, 16 and 32) changes only
-the ID register and the throughput.
+The top parameter ``LANES`` (legal 8, 16 and 32) takes its default from the
+define ``ZCMP_LANES``, and is 16 where that is not set. It changes only the
+ID register and the throughput at the ports.
 
 AXI4-Stream rules
 -----------------

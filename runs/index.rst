@@ -343,3 +343,21 @@ the figure.
      - -
      - -
      - worst 1.58% VDD, 1.73% VSS
+   * - `lanes16-identity-1 <release_1_4.rst>`_
+     - 9d102dc
+     - both 16-lane grades rebuilt through 12_eco in an empty folder: netlist and both DEFs byte for byte those of release 1.3
+     - +25.3 / +28.6
+     - 0
+     - +4.4 / +4.1
+     - -
+     - 0
+     - 42,119 / 42,603 cells
+   * - `rate-16-1 <release_1_4.rst>`_
+     - c7f9c2f
+     - make rate-bench at 16 lanes: all five rate cases pass at 12.00 cycles a tile
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,0 +1,25 @@
+# The 32-lane derivative: the block's RTL with LANES = 32 (set by the define in design_zcmp32.json),
+# the block's stage scripts with the derivative's settings, built into build/zcmp32
+# (make signoff-zcmp32). The drop analysis has no feed points of the derivative's own grid yet,
+# so it feeds the grid at its top straps until make bump-sources GRADE=zcmp32 writes them.
+include = ["signoff/zcmp32.limits.toml", "signoff/zcmp_design.toml", "signoff/zcmp_modes.toml"]
+name = "zcmp32"
+design = "design_zcmp32.json"
+
+[vars]
+grade_build = "build/zcmp32"
+
+[files]
+synth = "$grade_build/synth/synth.v"
+def = "$grade_build/pnr/12_eco.def"
+gds = "$grade_build/zcmp.gds"
+
+# RATE CASES
+# The cases that hold every tile to the ingest rate at 32 lanes: fully split tiles with a last
+# step across a word, a stream of 421-bit tiles, back-to-back worst-case tiles, every tag live
+# under output backpressure, and raw tiles after an output stall.
+[[extra_bench]]
+top = "zcmp_rate_tb"
+files = ["tb/zcmp_rate_tb.sv"]
+defines = ["ZCMP_LANES=32"]
+plusargs = ["+test=split_533", "+test=stream_421", "+test=worst_back_to_back", "+test=tags_backpressure", "+test=raw_after_stall"]

@@ -10,7 +10,8 @@ one AXI4-Stream output, with a 32-bit metadata beat per tile on another. A
 tile whose stream would exceed 1,024 bits goes out raw. Control and counters
 sit behind AXI4-Lite on a clock of half the core rate. The block holds seven
 SRAM macros: three staging register files, the node stack, the leaf records,
-the output buffer and the metadata FIFO.
+the output buffer and the metadata FIFO. A 32-lane derivative, `zcmp32`, is
+in progress as release 1.4 and is not yet built (Release 1.4 below).
 
 ![Routed layout, 1.0 GHz grade](doc/images/zcmp_layout.png)
 ![Routed layout, 1.1 GHz grade](doc/images/zcmp_fast_layout.png)
@@ -88,9 +89,11 @@ register gate, scan shift through every chain, power ratios, floorplan
 rules, four-state reset, counter-clear proofs). No sign-off item is pending,
 so there is no `signoff/pending`. What is open or thin:
 
-- `LANES` other than 16 does not elaborate, so the short runs at 8 and 32
-  lanes that the design review asks for do not exist, and the 8 and 32 lane
-  cell counts in `runs/synthesis_16.rst` are estimates.
+- `LANES` of 8 and 32 do not elaborate yet: the issue stage, sequencer,
+  packer and output buffer at those lane counts have not landed. The short
+  runs at 8 lanes and every item of the 32-lane derivative are open
+  (Release 1.4 below), and the 8 and 32 lane cell counts in
+  `runs/synthesis_16.rst` are estimates.
 - Three mutants of the sign-off's draw survive its testbench. The two at
   gate enables are caught by the gate-activity check and the counter-clear
   one is proved equivalent under the minimum reset length
@@ -111,6 +114,52 @@ so there is no `signoff/pending`. What is open or thin:
 - The 1.0 GHz grade's port registers sit up to 45.7 ps from the mean
   against its bar of 50 ps, so it has 4.3 ps of margin there.
 
+## Release 1.4 (open)
+
+Release 1.4 is `zcmp32`, the block with `LANES` = 32 in an outline of its
+own, which is to take every tile, a fully split one included, in the 8
+cycles of ingest (ZCMP specification, The 32-lane derivative). It keeps the
+block's ports, clocks, modes, port budgets, resets, layers and targets. It
+is not yet built: the figures of this section are those of the 16-lane
+block, and nothing of `zcmp32` is signed off. `runs/release_1_4.rst` says
+what was run.
+
+Landed so far (figures from commit c7f9c2f):
+
+- The specification takes in the derivative (schedule and decision loop at
+  32 lanes, record capture, memory ports against 8 cycles a tile, the bank
+  hold chain with its bounds, the first outline from the plan's estimate),
+  and the design review has rows D1 to D4, all open.
+- One RTL for every lane count: the top takes `LANES` from the define
+  `ZCMP_LANES`, set only by `design_zcmp32.json`, and the front (loader,
+  pixel banks, coefficient unit) sizes itself for four banks and 3-bit tags
+  at 32 lanes. At 16 lanes the synthesized netlist and both grades' routed
+  DEFs are byte for byte those of release 1.3 (run lanes16-identity-1), so
+  the sign-off of both grades stands.
+- The build level `GRADE=zcmp32` (`make signoff-zcmp32`, `make
+  views-zcmp32`, `signoff/zcmp32.toml`), and `make lanes8-check` for the
+  8-lane configuration.
+- The rate testbench `tb/zcmp_rate_tb.sv` with its model vectors: the
+  533-bit tile, a stream of 421-bit tiles, back-to-back worst-case tiles,
+  every tag live under backpressure and raw tiles after an output stall,
+  each held to max(8, 192/`LANES`) cycles. All five pass at 16 lanes at
+  12.00 cycles a tile (run rate-16-1), and CI runs them.
+- The tool scripts and command lines of the metal ECO moved into `tools/`,
+  and the documents and run records speak of synthesis, the router, the
+  simulator and the equivalence checker.
+
+| Target of `zcmp32` | Limit | Status |
+|---|---|---|
+| Setup at SS, hold at FF, both modes | at least 0 | open, not built |
+| Worst, split and ingest tile cycles | at most 8 | open: the evaluator and packer at 32 lanes have not landed |
+| Cells | at most 124,000 | open, no synthesis at 32 lanes yet |
+| SLVT share, gated flops | at most 35%, at least 90% | open |
+| Idle and quarter-load power | at most 15% and 40% of full load | open |
+| Static drop, 16 bump positions | under 3% per rail | open |
+| Utilization, outline, keep-out | 54% +- 4, 3:2, one fifth of the height | open; first outline about 200 x 133 um (plan's estimate) |
+| Spares | 1% to 2% | open |
+| DRC, LVS, routing | clean | open |
+
 ## Release 1.3
 
 Release 1.3 is the pair of layouts of `12_eco` built from commit ac89461:
@@ -129,7 +178,7 @@ table are in `runs/release_1_3.rst`.
 
 | Layout | Commit | Command |
 |---|---|---|
-| Release 1.3, 1.1 GHz grade | ac89461 or later | `make signoff-fast`, or `make views-fast` for the views alone |
+| Release 1.3, 1.1 GHz grade | ac89461 or later (the 16-lane layouts are unchanged by the commits of release 1.4) | `make signoff-fast`, or `make views-fast` for the views alone |
 | Release 1.3, 1.0 GHz grade (the layout of 1.2) | ac89461 or later | `make signoff`, or `make views` |
 | Release 1.2 | 7e5a500 | `git checkout 7e5a500 && make signoff` |
 | Release 1.1 (metal ECO on its base) | 6a9eb98 | `git checkout 6a9eb98 && make signoff` (base, then ECO) |
@@ -182,7 +231,7 @@ The landing test is `bash .ci/run`: the model's tests, `signoff run
 signoff/zcmp.toml --only lock,design,bench,mutants,coverage`, the flow
 through detailed placement with an equivalence proof of its netlist,
 `signoff run --early` on the placed DEF, the floorplan rules check, the
-four-state reset check, the gate-activity check with its two mutants, the
+four-state reset check, the rate testbench at 16 lanes, the gate-activity check with its two mutants, the
 register gate check on the RTL and on the enable of release 1.0, the
 counter-clear proofs, and for the 1.1 GHz grade the flow through detailed
 placement with its equivalence proof, `signoff run signoff/zcmp_fast.toml
@@ -190,7 +239,8 @@ placement with its equivalence proof, `signoff run signoff/zcmp_fast.toml
 
 Every target below builds the 1.0 GHz grade into `build/`. With
 `GRADE=fast` it builds the 1.1 GHz grade into `build/fast/` instead (for
-example `make GRADE=fast detail_place`).
+example `make GRADE=fast detail_place`), and with `GRADE=zcmp32` the 32-lane
+derivative into `build/zcmp32/`.
 
 | Command | What it does |
 |---|---|
@@ -219,6 +269,9 @@ example `make GRADE=fast detail_place`).
 | `make picture`, `make readme-picture` | the layout pictures |
 | `make bump-sources` | the sign-off's drop feed points from the routed grid, at each rail's worst bump position |
 | `make ir-positions` | the drop at 16 positions of the parent's bump arrays, with the grade's sign-off configuration |
+| `make rate-bench` | the five runs of the rate testbench at the build's lane count |
+| `make lanes8-check` | synthesis at 8 lanes and short runs of both benches there |
+| `make signoff-zcmp32`, `make views-zcmp32` | the sign-off and hand-off views of the 32-lane derivative in `build/zcmp32/` (not yet buildable) |
 
 The project needs the sign-off command `signoff` and the installed tools; the
 tools that run each step, their versions and their options are in
@@ -230,7 +283,7 @@ tools that run each step, their versions and their options are in
 | `eco/` | a functional change after the base layers, as a patch to `rtl/`; none in release 1.2 |
 | `model/` | Python reference model and the vector generator |
 | `tests/cases/` | vectors generated by `model/gen_vectors.py`, the small parent netlist that reads the views, and the patch that puts back the register gate enable of release 1.0 |
-| `tb/` | the self-checking testbench, the four-state reset check, the gate-activity check and the register gate check |
+| `tb/` | the self-checking testbench, the rate testbench, the four-state reset check, the gate-activity check and the register gate check |
 | `formal/` | the counter-clear proofs |
 | `constraints/` | SDC for the `func` and `shift` modes, with the period from the grade |
 | `flow/` | the layout flow, one Tcl script a stage, its settings and the pin plan |
