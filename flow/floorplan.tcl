@@ -99,14 +99,34 @@ set inst [dict get $macros leaf_records]
 lassign [macro_size $inst] width height
 place_role leaf_records $inst [expr {$core_x1 + [lindex $lane_band 1] - $width}] [expr {$core_y2 - $height}]
 
-# Output buffer flush on the east edge under the keep-out, metadata FIFO below it.
-set inst [dict get $macros output_buffer]
-lassign [macro_size $inst] width height
-place_role output_buffer $inst [expr {$core_x2 - $width}] [expr {$keepout_bottom - $macro_halo - $height}]
+# Output buffer flush on the east edge under the keep-out, in as few columns as the edge allows.
+# Every column has its pins on the west, so columns stand one tapped row (and the halos) apart.
+set buffers [dict get $macros output_buffer]
+lassign [macro_size [lindex $buffers 0]] width height
+set buffer_height $height
+set column_gap [expr {$min_channel + 2 * $macro_halo}]
+set per_column [expr {max(1, int(($keepout_bottom - $macro_halo - $core_y1) / $height))}]
+set columns [expr {([llength $buffers] + $per_column - 1) / $per_column}]
+set rows [expr {([llength $buffers] + $columns - 1) / $columns}]
+set index 0
+foreach inst $buffers {
+  set x [expr {$core_x2 - $width - ($index / $rows) * ($width + $column_gap)}]
+  set y [expr {$keepout_bottom - $macro_halo - ($index % $rows + 1) * $height}]
+  place_role output_buffer $inst $x $y
+  incr index
+}
+set buffer_x1 [expr {$core_x2 - $width - ($columns - 1) * ($width + $column_gap)}]
+set buffer_y1 [expr {$keepout_bottom - $macro_halo - $rows * $height}]
 
+# Metadata FIFO below the output buffer where it fits, otherwise west of it at its middle.
 set inst [dict get $macros metadata]
 lassign [macro_size $inst] width height
-place_role metadata $inst [expr {$core_x2 - $width}] $core_y1
+if {$core_y1 + $height + $macro_halo <= $buffer_y1} {
+  place_role metadata $inst [expr {$core_x2 - $width}] $core_y1
+} else {
+  set middle [expr {$buffer_y1 + $rows * $buffer_height / 2.0}]
+  place_role metadata $inst [expr {$buffer_x1 - $column_gap - $width}] [expr {$middle - $height / 2.0}]
+}
 
 foreach role [dict keys $macros] {
   foreach inst [dict get $macros $role] { $inst setPlacementStatus FIRM }
@@ -180,23 +200,42 @@ puts "$removed untapped row pieces removed"
 
 # PINS
 # The pins keep the places of release 1.1, to which the parent has routed. place_pins, run on a
-# changed netlist, moved 573 of them by a track or more.
-set stream [open [file join [file dirname [info script]] pin_plan.txt]]
-while {[gets $stream line] >= 0} {
-  if {[string match #* $line]} continue
-  lassign $line name layer x1 y1 x2 y2
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { fail "the pin plan names $name, which is no port" }
-  set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
-  $pin setPlacementStatus PLACED
+# changed netlist, moved 573 of them by a track or more. The 32-lane outline has no pin plan
+# yet, so its pins are placed by side, clear of the keep-out's two die edges.
+if {$grade eq "zcmp32"} {
+  set edge_names {west left east right south bottom north top}
+  foreach {side patterns} $pin_sides {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+      }
+    }
+    if {![llength $names]} { fail "no port matches the $side side's $patterns" }
+    set_io_pin_constraint -region [dict get $edge_names $side]:* -pin_names $names
+  }
+  set die [$block getDieArea]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude right:[format %.3f [dbu $keepout_y1]]-[format %.3f [dbu [$die yMax]]] \
+    -exclude top:[format %.3f [dbu $keepout_x1]]-[format %.3f [dbu [$die xMax]]]
+} else {
+  set stream [open [file join [file dirname [info script]] pin_plan.txt]]
+  while {[gets $stream line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { fail "the pin plan names $name, which is no port" }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus PLACED
+  }
+  close $stream
 }
-close $stream
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
 }
-if {[llength $unplaced]} { fail "[llength $unplaced] ports have no place in the pin plan: [lrange $unplaced 0 9]" }
+if {[llength $unplaced]} { fail "[llength $unplaced] ports have no place: [lrange $unplaced 0 9]" }
 
 save_stage 1_floorplan

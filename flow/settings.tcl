@@ -204,3 +204,32 @@ if {$grade eq "fast"} {
   # The first flops of chains 1 and 2 sat 50 ps after the mean, behind nested gates.
   set scan_end_late 25
 }
+
+# THE 32-LANE DERIVATIVE
+# The settings that differ from the 1.0 GHz grade's, each with its reason. The outline is the
+# first one, drawn from the estimate of 62,000 placed cells and 10 macros at 54%.
+if {$grade eq "zcmp32"} {
+  set core_rows 493                   ;# 133.11 um, for 1.46 H^2 of core beside the keep-out
+  set core_sites 3704                 ;# 200.02 um, a 3:2 core
+  # The output buffer is four register files, two columns of two below the keep-out, as the
+  # four stack to more than its 106 um of east edge. The floorplan derives the columns.
+  set macro_plan {
+    staging       fakeregfile_128x64 {u_front*staging*}      3 MY east
+    node_stack    fakeregfile_128x64 {u_front*node*}         1 MY east
+    leaf_records  fakeregfile_128x64 {u_evaluator*leaf*}     1 R0 west
+    output_buffer fakeregfile_128x64 {u_back*output*}        4 R0 west
+    metadata      fakeram7_256x32    {u_back*meta*}          1 R0 west
+  }
+  # Twice the lane logic on a core 13% taller widens the band from 47 to 78 um, and the
+  # fourth pixel bank moves its west side by 6 um.
+  set lane_band {56.0 134.0}
+  # One cluster for about 1,200 placed cells, as at 16 lanes, keeps the spares above 1% of
+  # 62,000 cells. The lanes and the east units grow most.
+  set spare_groups {
+    west  {u_front.u_ingest.* u_front.u_staging.* u_front.u_loader.*}               8
+    lanes {u_evaluator.gen_lane*}                                                   18
+    issue {u_evaluator.u_issue.* u_evaluator.u_sequencer.*}                         7
+    east  {u_back.u_packer.* u_back.u_output_buffer.* u_back.u_data_skid.*}        10
+    south {u_control.*}                                                             6
+  }
+}

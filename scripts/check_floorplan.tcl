@@ -218,15 +218,13 @@ proc pin_face {inst} {
   expr {$west > $east ? "west" : "east"}
 }
 
-set plan {
-  staging       fakeregfile_128x64 {u_front*staging*}  3 east
-  node_stack    fakeregfile_128x64 {u_front*node*}     1 east
-  leaf_records  fakeregfile_128x64 {u_evaluator*leaf*} 1 west
-  output_buffer fakeram7_64x256    {u_back*output*}    1 west
-  metadata      fakeram7_256x32    {u_back*meta*}      1 west
-}
+# The plan of the level being checked, which settings.tcl takes from ZCMP_GRADE.
+set roles {staging node_stack leaf_records output_buffer metadata}
+set planned {}
+foreach {role master pattern count orient face} $macro_plan { lappend planned $role }
+if {[lsort $planned] ne [lsort $roles]} { give_up "the macro plan of $grade has roles $planned, wanted $roles" }
 set placed_macros [dict create]
-foreach {role master pattern count face} $plan {
+foreach {role master pattern count orient face} $macro_plan {
   set found [macros_of $master $pattern]
   if {[llength $found] != $count} { finding "$role: $count $master instances wanted, [llength $found] found"; continue }
   dict set placed_macros $role $found
@@ -255,12 +253,24 @@ foreach role {node_stack leaf_records} {
     finding "$role is outside the lane band"
   }
 }
+# The output buffer may be several macros in columns, so it is checked by its bounding box.
 if {[dict exists $placed_macros output_buffer] && [dict exists $placed_macros metadata]} {
-  lassign [box_of [[dict get $placed_macros output_buffer] getBBox]] ox1 oy1 ox2 oy2
+  set boxes {}
+  foreach inst [dict get $placed_macros output_buffer] { lappend boxes [box_of [$inst getBBox]] }
+  set ox1 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set oy1 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+  set ox2 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  set oy2 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
   lassign [box_of [[dict get $placed_macros metadata] getBBox]] mx1 my1 mx2 my2
   if {$core_x2 - $ox2 > $slack} { finding "output buffer is not flush on the east edge" }
   if {$oy2 > [lindex $keepout 1]} { finding "output buffer reaches the keep-out's rows" }
   if {!($my2 <= $oy1 || $mx2 <= $ox1)} { finding "metadata FIFO is neither south nor west of the output buffer" }
+  foreach box $boxes {
+    foreach other $boxes {
+      if {$box ne $other && [overlaps $box $other]} { finding "output buffer macros overlap at $box" }
+    }
+  }
+  if {[overlaps [list $mx1 $my1 $mx2 $my2] [list $ox1 $oy1 $ox2 $oy2]]} { finding "metadata FIFO overlaps the output buffer" }
 }
 
 # SCAN CHAINS
