@@ -1,6 +1,9 @@
 // Evaluator sub-top with the issue stage, the pixel lanes, the sequencer and the leaf records.
 module zcmp_evaluator #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  localparam int BANKS = (LANES == 32) ? 4 : 3,
+  localparam int TAG_BITS = (LANES == 32) ? 3 : 2,
+  localparam int SLOT_BITS = (LANES == 8) ? 5 : 4
 ) (
   input  logic                clk,
   input  logic                scan_en,
@@ -10,14 +13,19 @@ module zcmp_evaluator #(
   // TILE FROM FRONT
   input  logic                tile_valid,
   input  logic [1:0]          tile_bank,
-  input  logic [1:0]          tile_tag,
+  input  logic [TAG_BITS-1:0] tile_tag,
   output logic                tile_accept,
-  input  logic [3*64*24-1:0]  bank_pixels,
+  input  logic [BANKS*64*24-1:0] bank_pixels,
 
   // NODE STACK READ PORT
   output logic                node_issue_read,
   output logic [6:0]          node_issue_address,
   input  logic [63:0]         node_read_data,
+
+  // NODE RECORD WRITE PORT
+  input  logic                node_write,
+  input  logic [6:0]          node_write_address,
+  input  logic [63:0]         node_write_data,
 
   // LEAF RECORD READ PORT
   input  logic                leaf_read,
@@ -28,7 +36,7 @@ module zcmp_evaluator #(
   output logic                result_valid,
   input  logic                result_ready,
   output logic [1:0]          result_bank,
-  output logic [1:0]          result_tag,
+  output logic [TAG_BITS-1:0] result_tag,
   output logic [1:0]          result_mode,
   output logic [10:0]         result_length,
   output logic [1:0]          result_tile_form,
@@ -40,9 +48,8 @@ module zcmp_evaluator #(
 
   localparam int GROUPS = LANES / 4;
 
-  // The issue schedule and the leaf record layout are written for 16 lanes only.
-  if (LANES != 16) begin : gen_lanes_unsupported
-    $error("zcmp_evaluator: LANES = %0d is not implemented, only LANES = 16", LANES);
+  if (LANES != 8 && LANES != 16 && LANES != 32) begin : gen_lanes_illegal
+    $error("zcmp_evaluator: LANES = %0d is not legal, only 8, 16 and 32", LANES);
   end
 
   // ISSUE
@@ -70,8 +77,8 @@ module zcmp_evaluator #(
   logic [GROUPS-1:0][27:0]  group_origin_sum;
   logic [GROUPS-1:0]        group_available;
   logic                     operand_valid;
-  logic [3:0]               operand_slot;
-  logic [1:0]               operand_tag;
+  logic [SLOT_BITS-1:0]     operand_slot;
+  logic [TAG_BITS-1:0]      operand_tag;
   logic [1:0]               operand_bank;
   logic                     operand_force;
 
@@ -88,6 +95,9 @@ module zcmp_evaluator #(
     .node_issue_read    (node_issue_read),
     .node_issue_address (node_issue_address),
     .node_read_data     (node_read_data),
+    .node_write         (node_write),
+    .node_write_address (node_write_address),
+    .node_write_data    (node_write_data),
     .tile_leaf_now      (tile_leaf_now),
     .quadrant_split_now (quadrant_split_now),
     .room_next          (room_next),
