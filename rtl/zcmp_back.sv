@@ -1,6 +1,8 @@
 // Back of the core: packer, output buffer, metadata FIFO and the output skid buffers.
 module zcmp_back #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  localparam int BANKS = (LANES == 32) ? 4 : 3,
+  localparam int TAG_BITS = (LANES == 32) ? 3 : 2
 ) (
   input  logic               clk,
   input  logic               scan_en,
@@ -11,7 +13,7 @@ module zcmp_back #(
   input  logic               result_valid,
   output logic               result_ready,
   input  logic [1:0]         result_bank,
-  input  logic [1:0]         result_tag,
+  input  logic [TAG_BITS-1:0] result_tag,
   input  logic [1:0]         result_mode,
   input  logic [10:0]        result_length,
   input  logic [1:0]         result_tile_form,
@@ -19,7 +21,7 @@ module zcmp_back #(
   input  logic [31:0]        result_pair_form,
 
   // PIXEL BANKS AND RECORDS
-  input  logic [3*64*24-1:0] bank_pixels,
+  input  logic [BANKS*64*24-1:0] bank_pixels,
   output logic               node_pack_read,
   output logic [6:0]         node_pack_address,
   input  logic               node_pack_grant,
@@ -126,7 +128,7 @@ module zcmp_back #(
   logic         buffer_last;
   logic         data_skid_ready;
 
-  zcmp_output_buffer u_output_buffer (
+  zcmp_output_buffer #(.LANES(LANES)) u_output_buffer (
     .clk           (clk),
     .scan_en       (scan_en),
     .stage_clk     (output_clk),

@@ -1,5 +1,7 @@
-// Data word FIFO in the 64x256 SRAM with a register bypass while it is empty.
-module zcmp_output_buffer (
+// Data word FIFO in SRAM or register files, with a register bypass while it is empty.
+module zcmp_output_buffer #(
+  parameter int LANES = 16
+) (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         stage_clk,
@@ -50,9 +52,11 @@ module zcmp_output_buffer (
   logic [5:0]   write_pointer;
   logic [5:0]   read_pointer;
   logic [6:0]   count;
-  logic         pending;        // read data waits on the SRAM output
+  logic         pending;        // read data waits on the memory output
   logic         pending_last;
-  logic         read_went_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         read_went_last; // single port only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]  last_bits;
   logic [255:0] sram_data;
   logic         empty;
@@ -60,32 +64,80 @@ module zcmp_output_buffer (
   assign empty = count == 7'd0;
 
   // PORT ARBITRATION
-  // Read data stays on the SRAM output until the skid buffer takes it, so the port stays busy
-  // while a read waits. A write and a read that both wait take turns.
-  logic port_free;
   logic bypass;
-  logic want_write;
-  logic want_read;
   logic do_write;
   logic do_read;
 
-  assign port_free = ~pending | out_ready;
   assign bypass = ~pending & empty & head_valid & out_ready;
-  assign want_write = head_valid & ~bypass & port_free;
-  assign want_read = ~empty & port_free & out_ready;
-  assign do_read = want_read & (~want_write | ~read_went_last);
-  assign do_write = want_write & ~do_read;
   assign head_taken = bypass | do_write;
 
-  zcmp_sram_64x256 u_sram (
-    .clk        (clk),
-    .test_enable (scan_en),
-    .enable     (do_read | do_write),
-    .write      (do_write),
-    .address    (do_write ? write_pointer : read_pointer),
-    .write_data (head[255:0]),
-    .read_data  (sram_data)
-  );
+  if (LANES == 32) begin : g_two_port
+
+    // Four register files side by side give a write and a read port, so the head goes to the
+    // memory in every cycle that it is not bypassed. Only their lower 64 rows are used, because
+    // the packer reserves 64 words, which bounds how far metadata leads held data.
+    assign do_write = head_valid & ~bypass;
+    assign do_read = ~empty & out_ready;
+
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      zcmp_regfile_128x64 u_regfile (
+        .clk           (clk),
+        .test_enable   (scan_en),
+        .write_enable  (do_write),
+        .write_address ({1'b0, write_pointer}),
+        .write_data    (head[64*c +: 64]),
+        .write_mask    ({64{1'b1}}),
+        .read_enable   (do_read),
+        .read_address  ({1'b0, read_pointer}),
+        .read_data     (sram_data[64*c +: 64])
+      );
+    end
+
+  end else begin : g_one_port
+
+    // Read data stays on the SRAM output until the skid buffer takes it, so the port stays busy
+    // while a read waits. A write and a read that both wait take turns.
+    logic port_free;
+    logic want_write;
+    logic want_read;
+
+    assign port_free = ~pending | out_ready;
+    assign want_write = head_valid & ~bypass & port_free;
+    assign want_read = ~empty & port_free & out_ready;
+    assign do_read = want_read & (~want_write | ~read_went_last);
+    assign do_write = want_write & ~do_read;
+
+    always_ff @(posedge stage_clk) begin
+      if (reset_logic) begin
+        read_went_last <= 1'b0;
+      end else if (do_read | do_write) begin
+        read_went_last <= do_read;
+      end
+    end
+
+  end
+
+  // This block stands in for an instance of zcmp_sram_64x256 and keeps its instance names
+  // (u_sram.u_gate, u_sram.u_macro), so that the 16-lane netlist and layout stay unchanged.
+  if (LANES != 32) begin : u_sram
+    logic macro_clk;
+
+    zcmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (do_read | do_write),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk)
+    );
+
+    fakeram7_64x256 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (do_read | do_write),
+      .we_in   (do_write),
+      .addr_in (do_write ? write_pointer : read_pointer),
+      .wd_in   (head[255:0]),
+      .rd_out  (sram_data)
+    );
+  end
 
   always_ff @(posedge stage_clk) begin
     if (reset_logic) begin
@@ -93,7 +145,6 @@ module zcmp_output_buffer (
       read_pointer <= 6'd0;
       count <= 7'd0;
       pending <= 1'b0;
-      read_went_last <= 1'b0;
     end else begin
       if (do_write) begin
         write_pointer <= write_pointer + 6'd1;
@@ -103,9 +154,6 @@ module zcmp_output_buffer (
       end
       count <= count + {6'd0, do_write} - {6'd0, do_read};
       pending <= do_read | (pending & ~out_ready);
-      if (do_read | do_write) begin
-        read_went_last <= do_read;
-      end
     end
   end
 

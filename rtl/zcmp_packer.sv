@@ -1,6 +1,8 @@
 // Packer that walks a tile's quadtree in pre-order and funnels its fields into 256-bit words.
 module zcmp_packer #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  localparam int BANKS = (LANES == 32) ? 4 : 3,
+  localparam int TAG_BITS = (LANES == 32) ? 3 : 2
 ) (
   input  logic               clk,
   input  logic               scan_en,
@@ -10,7 +12,7 @@ module zcmp_packer #(
   input  logic               result_valid,
   output logic               result_ready,
   input  logic [1:0]         result_bank,
-  input  logic [1:0]         result_tag,
+  input  logic [TAG_BITS-1:0] result_tag,
   input  logic [1:0]         result_mode,
   input  logic [10:0]        result_length,
   input  logic [1:0]         result_tile_form,
@@ -18,7 +20,7 @@ module zcmp_packer #(
   input  logic [31:0]        result_pair_form,
 
   // PIXEL BANKS AND RECORDS
-  input  logic [3*64*24-1:0] bank_pixels,
+  input  logic [BANKS*64*24-1:0] bank_pixels,
   output logic               node_pack_read,
   output logic [6:0]         node_pack_address,
   input  logic               node_pack_grant,
@@ -51,7 +53,9 @@ module zcmp_packer #(
   localparam int GROUPS = 64 / LANES;                       // leaf records per tree level
   localparam int RECORD_BITS = 2 * LANES;
   localparam int QUADRANT_READS = (LANES >= 16) ? 1 : 16 / LANES;
-  localparam int WORD_CAPACITY = 64;                        // SRAM words the reservation covers
+  localparam int INDEX_BITS = 7 - TAG_BITS;
+  localparam int SLOTS = (LANES == 32) ? 0 : 4;             // gradient slots, none when the packer reads the node stack alone
+  localparam int WORD_CAPACITY = 64;                        // buffer words the reservation covers
   localparam int META_CAPACITY = 256;
 
   // Z-order index of pixel (i, j) in a node of 8 or 4
@@ -76,7 +80,9 @@ module zcmp_packer #(
   logic tile_enable;
   logic pixel_enable;
   logic residual_enable;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] slot_enable;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic step_enable;
   logic low_enable;
   logic high_enable;
@@ -85,7 +91,9 @@ module zcmp_packer #(
   logic tile_clk;
   logic pixel_clk;
   logic residual_clk;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] slot_clk;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic step_clk;
   logic low_clk;
   logic high_clk;
@@ -119,7 +127,7 @@ module zcmp_packer #(
     .gated_clk   (residual_clk)
   );
 
-  for (genvar s = 0; s < 4; s++) begin : g_slot_gate
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_gate
     zcmp_clock_gate u_slot_gate (
       .clk         (unit_clk),
       .enable      (slot_enable[s]),
@@ -159,51 +167,131 @@ module zcmp_packer #(
   // TILE REGISTERS
   // result_ready only rises after result_valid has been seen, so every cycle with result_ready
   // high is a handshake and the tile gate can open on the ready register alone.
-  logic        handshake;
-  logic [1:0]  tile_bank;
-  logic [1:0]  tile_tag;
-  logic [1:0]  tile_mode;
-  logic [10:0] tile_length;
-  logic [1:0]  tile_form;
-  logic [7:0]  tile_quadrant_form;
-  logic [31:0] tile_pair_form;
-
-  logic [23:0] tile_anchor;
-  logic [23:0] anchor_select;
+  logic                handshake;
+  logic                tile_start;
+  logic                finishing;
+  logic                busy;
+  logic                busy_next;
+  logic [1:0]          tile_bank;
+  logic [TAG_BITS-1:0] tile_tag;
+  logic [1:0]          tile_mode;
+  logic [10:0]         tile_length;
+  logic [1:0]          tile_form;
+  logic [7:0]          tile_quadrant_form;
+  logic [31:0]         tile_pair_form;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0]         tile_anchor;       // 8 and 16 lanes
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                ready_next;
+  logic                entry_busy_next;   // the register that a result enters stays occupied
 
   assign handshake = result_valid & result_ready;
 
-  always_comb begin
-    anchor_select = 24'd0;
-    for (int b = 0; b < 3; b++) begin
-      if (result_bank == 2'(b)) begin
-        anchor_select = bank_pixels[1536*b +: 24];
+  if (LANES == 32) begin : g_hold
+
+    // HOLD REGISTERS
+    // A second result waits here, so that the tile is taken during the last step of the one
+    // before it. A result that arrives in that step goes straight to the tile registers.
+    logic                hold_valid;
+    logic [1:0]          hold_bank;
+    logic [TAG_BITS-1:0] hold_tag;
+    logic [1:0]          hold_mode;
+    logic [10:0]         hold_length;
+    logic [1:0]          hold_form;
+    logic [7:0]          hold_quadrant_form;
+    logic [31:0]         hold_pair_form;
+    logic                take_enable;
+    logic                take_clk;
+
+    assign tile_start = (hold_valid | handshake) & (~busy | finishing);
+    assign entry_busy_next = (hold_valid | handshake) & ~tile_start;
+
+    always_ff @(posedge tile_clk) begin
+      hold_bank <= result_bank;
+      hold_tag <= result_tag;
+      hold_mode <= result_mode;
+      hold_length <= result_length;
+      hold_form <= result_tile_form;
+      hold_quadrant_form <= result_quadrant_form;
+      hold_pair_form <= result_pair_form;
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (reset_logic) begin
+        hold_valid <= 1'b0;
+      end else begin
+        hold_valid <= entry_busy_next;
       end
     end
-  end
 
-  always_ff @(posedge tile_clk) begin
-    tile_anchor <= anchor_select;
-    tile_bank <= result_bank;
-    tile_tag <= result_tag;
-    tile_mode <= result_mode;
-    tile_length <= result_length;
-    tile_form <= result_tile_form;
-    tile_quadrant_form <= result_quadrant_form;
-    tile_pair_form <= result_pair_form;
+    // TAKE
+    always_ff @(posedge clk) begin
+      take_enable <= reset_logic | ready_next | entry_busy_next;
+    end
+
+    zcmp_clock_gate u_take_gate (
+      .clk         (unit_clk),
+      .enable      (take_enable),
+      .test_enable (scan_en),
+      .gated_clk   (take_clk)
+    );
+
+    always_ff @(posedge take_clk) begin
+      if (tile_start) begin
+        tile_bank <= hold_valid ? hold_bank : result_bank;
+        tile_tag <= hold_valid ? hold_tag : result_tag;
+        tile_mode <= hold_valid ? hold_mode : result_mode;
+        tile_length <= hold_valid ? hold_length : result_length;
+        tile_form <= hold_valid ? hold_form : result_tile_form;
+        tile_quadrant_form <= hold_valid ? hold_quadrant_form : result_quadrant_form;
+        tile_pair_form <= hold_valid ? hold_pair_form : result_pair_form;
+      end
+    end
+
+  end else begin : g_direct
+
+    logic [23:0] anchor_select;
+
+    assign tile_start = handshake;
+
+    always_comb begin
+      anchor_select = 24'd0;
+      for (int b = 0; b < 3; b++) begin
+        if (result_bank == 2'(b)) begin
+          anchor_select = bank_pixels[1536*b +: 24];
+        end
+      end
+    end
+
+    always_ff @(posedge tile_clk) begin
+      tile_anchor <= anchor_select;
+      tile_bank <= result_bank;
+      tile_tag <= result_tag;
+      tile_mode <= result_mode;
+      tile_length <= result_length;
+      tile_form <= result_tile_form;
+      tile_quadrant_form <= result_quadrant_form;
+      tile_pair_form <= result_pair_form;
+    end
+
   end
 
   // STEP STATE
-  logic       busy;
   logic       first_step;
-  logic       end_step;      // a zero-length step that closes a tile whose last step crossed a word
+  logic       end_step;      // the step before was a last step that crossed a word
   logic [1:0] quadrant;
   logic       half;
   logic [2:0] word_index;
   logic [2:0] read_index;
   logic [7:0] offset;
+  // Registers of the gradient fetch keep their names at every lane count, so they stay declared,
+  // and undriven, at 32 lanes.
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off UNDRIVEN */
   logic [3:0] need;
   logic [3:0] have;
+  /* verilator lint_on UNDRIVEN */
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // STEP DECODE
   logic       tile_raw;
@@ -225,10 +313,17 @@ module zcmp_packer #(
   assign quadrant_form_now = tile_quadrant_form[2*quadrant +: 2];
   assign first_form = tile_pair_form[2*{quadrant, half, 1'b0} +: 2];
   assign second_form = tile_pair_form[2*{quadrant, half, 1'b1} +: 2];
-  assign kind_raw = ~end_step & tile_raw;
-  assign kind_tile = ~end_step & ~tile_raw & ~tile_split;
-  assign kind_quadrant = ~end_step & ~tile_raw & tile_split & (quadrant_form_now != 2'd2);
-  assign kind_pair = ~end_step & ~tile_raw & tile_split & (quadrant_form_now == 2'd2);
+  if (LANES == 32) begin : g_kind
+    assign kind_raw = tile_raw;
+    assign kind_tile = ~tile_raw & ~tile_split;
+    assign kind_quadrant = ~tile_raw & tile_split & (quadrant_form_now != 2'd2);
+    assign kind_pair = ~tile_raw & tile_split & (quadrant_form_now == 2'd2);
+  end else begin : g_kind_end
+    assign kind_raw = ~end_step & tile_raw;
+    assign kind_tile = ~end_step & ~tile_raw & ~tile_split;
+    assign kind_quadrant = ~end_step & ~tile_raw & tile_split & (quadrant_form_now != 2'd2);
+    assign kind_pair = ~end_step & ~tile_raw & tile_split & (quadrant_form_now == 2'd2);
+  end
   assign quadrant_plane = quadrant_form_now == 2'd1;
   assign leaf_plane = (kind_tile & tile_plane) | (kind_quadrant & quadrant_plane);
 
@@ -239,7 +334,7 @@ module zcmp_packer #(
   logic [2:0] read_position;
   logic [1:0] read_level;
   logic       final_read;
-  logic       gradient_ok;
+  logic       step_free;
   logic       step_go;
   logic       pre_read;
 
@@ -265,11 +360,10 @@ module zcmp_packer #(
   end
 
   assign final_read = (reads_total == 4'd0) | ({1'b0, read_index} == reads_total - 4'd1);
-  assign gradient_ok = ~leaf_plane | have[quadrant];
-  assign step_go = busy & word_ready & final_read & gradient_ok;
+  assign step_go = busy & word_ready & final_read & step_free;
   assign pre_read = busy & word_ready & ~final_read;
   assign leaf_read = pre_read | (step_go & (reads_total != 4'd0));
-  assign leaf_read_address = {tile_tag, 5'(int'(read_level) * GROUPS + int'(read_position))};
+  assign leaf_read_address = {tile_tag, INDEX_BITS'(int'(read_level) * GROUPS + int'(read_position))};
 
   // STEP LENGTH AND PLACEMENT
   logic [1:0] prefix;
@@ -277,7 +371,7 @@ module zcmp_packer #(
   logic [8:0] fill;
   logic       step_emit;
   logic       step_final;
-  logic       needs_end;
+  logic       needs_end;     // the last step crosses a word (at 32 lanes the merge stage writes the rest)
   logic       step_last;
   logic [2:0] first_shift;
   logic [8:0] second_shift;
@@ -321,146 +415,253 @@ module zcmp_packer #(
 
   assign fill = {1'b0, offset} + step_length;
   assign step_emit = fill[8];
-  assign step_final = end_step | (kind_raw & (word_index == 3'd5)) | kind_tile | ((kind_quadrant | (kind_pair & half)) & (quadrant == 2'd3));
+
   // The last step of a compressed tile leaves bits for one more word exactly when it starts
   // beyond the tile's last fill, which is known from the length without the step's own sum.
-  assign needs_end = ~end_step & ~kind_raw & step_final & (tile_length[7:0] != 8'd0) & (offset > tile_length[7:0]);
-  assign step_last = step_final & ~needs_end;
-
-  // GRADIENT FETCH
-  // Gradients of plane leaves are fetched from the node stack ahead of their steps, lowest
-  // slot first, in cycles that the issue stage leaves free. The request is registered from the
-  // next state, so the grant that comes back depends on registers alone.
-  logic [3:0] need_in;
-  logic [3:0] need_next;
-  logic [3:0] have_next;
-  logic [3:0] fetch_wanted_next;
-  logic [1:0] fetch_slot;
-  logic [1:0] fetch_slot_next;
-  logic [1:0] fetch_tag_next;
-  logic       fetch_split_next;
-
-  always_comb begin
-    need_next = handshake ? need_in : need;
-    have_next = have;
-    if (handshake) begin
-      have_next = 4'd0;
-    end else if (node_pack_grant) begin
-      have_next[fetch_slot] = 1'b1;
-    end
-    fetch_wanted_next = need_next & ~have_next;
-    fetch_slot_next = 2'd0;
-    for (int s = 3; s >= 0; s--) begin
-      if (fetch_wanted_next[s]) begin
-        fetch_slot_next = 2'(s);
-      end
-    end
-    fetch_tag_next = handshake ? result_tag : tile_tag;
-    fetch_split_next = handshake ? (result_tile_form == 2'd2) : tile_split;
+  if (LANES == 32) begin : g_final
+    assign step_final = (kind_raw & (word_index == 3'd5)) | kind_tile | ((kind_quadrant | (kind_pair & half)) & (quadrant == 2'd3));
+    assign needs_end = ~kind_raw & step_final & (tile_length[7:0] != 8'd0) & (offset > tile_length[7:0]);
+    assign step_last = step_final;
+    assign finishing = step_go & step_final;
+  end else begin : g_final_end
+    assign step_final = end_step | (kind_raw & (word_index == 3'd5)) | kind_tile | ((kind_quadrant | (kind_pair & half)) & (quadrant == 2'd3));
+    assign needs_end = ~end_step & ~kind_raw & step_final & (tile_length[7:0] != 8'd0) & (offset > tile_length[7:0]);
+    assign step_last = step_final & ~needs_end;
+    assign finishing = step_go & step_final & ~needs_end;
   end
 
-  always_comb begin
-    need_in = 4'd0;
-    if (result_mode == 2'd0) begin
-      if (result_tile_form == 2'd1) begin
-        need_in = 4'b0001;
+  // GRADIENT FETCH
+  /* verilator lint_off UNDRIVEN */
+  logic [1:0] fetch_slot;
+  /* verilator lint_on UNDRIVEN */
+
+  if (LANES == 32) begin : g_node_read
+
+    // The packer alone reads the node stack, so a plane leaf reads its gradients with its step
+    // and takes them from the read data in the form stage. A step that would write a word is
+    // held for one cycle after a tile whose last step crossed a word (end_step), because the
+    // merge stage then writes that tile's last word.
+    assign node_pack_read = step_go & leaf_plane;
+    assign node_pack_address = {tile_tag, INDEX_BITS'(tile_split ? int'(quadrant) + 1 : 0)};
+    assign step_free = ~(end_step & (kind_raw | kind_tile));
+
+    always_ff @(posedge unit_clk) begin
+      if (reset_logic) begin
+        end_step <= 1'b0;
+      end else if (word_ready) begin
+        end_step <= step_go & needs_end;
       end
-      if (result_tile_form == 2'd2) begin
-        for (int q = 0; q < 4; q++) begin
-          need_in[q] = result_quadrant_form[2*q +: 2] == 2'd1;
+    end
+
+  end else begin : g_node_fetch
+
+    // Gradients of plane leaves are fetched from the node stack ahead of their steps, lowest
+    // slot first, in cycles that the issue stage leaves free. The request is registered from the
+    // next state, so the grant that comes back depends on registers alone.
+    logic [3:0] need_in;
+    logic [3:0] need_next;
+    logic [3:0] have_next;
+    logic [3:0] fetch_wanted_next;
+    logic [1:0] fetch_slot_next;
+    logic [1:0] fetch_tag_next;
+    logic       fetch_split_next;
+
+    assign step_free = ~leaf_plane | have[quadrant];
+
+    always_comb begin
+      need_next = handshake ? need_in : need;
+      have_next = have;
+      if (handshake) begin
+        have_next = 4'd0;
+      end else if (node_pack_grant) begin
+        have_next[fetch_slot] = 1'b1;
+      end
+      fetch_wanted_next = need_next & ~have_next;
+      fetch_slot_next = 2'd0;
+      for (int s = 3; s >= 0; s--) begin
+        if (fetch_wanted_next[s]) begin
+          fetch_slot_next = 2'(s);
+        end
+      end
+      fetch_tag_next = handshake ? result_tag : tile_tag;
+      fetch_split_next = handshake ? (result_tile_form == 2'd2) : tile_split;
+    end
+
+    always_comb begin
+      need_in = 4'd0;
+      if (result_mode == 2'd0) begin
+        if (result_tile_form == 2'd1) begin
+          need_in = 4'b0001;
+        end
+        if (result_tile_form == 2'd2) begin
+          for (int q = 0; q < 4; q++) begin
+            need_in[q] = result_quadrant_form[2*q +: 2] == 2'd1;
+          end
         end
       end
     end
+
+    always_ff @(posedge unit_clk) begin
+      if (reset_logic) begin
+        end_step <= 1'b0;
+        need <= 4'd0;
+        have <= 4'd0;
+      end else if (handshake) begin
+        end_step <= 1'b0;
+        need <= need_in;
+        have <= 4'd0;
+      end else begin
+        have <= have_next;
+        if (step_go) begin
+          end_step <= needs_end;
+        end
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (reset_logic) begin
+        node_pack_read <= 1'b0;
+        node_pack_address <= 7'd0;
+        fetch_slot <= 2'd0;
+      end else begin
+        node_pack_read <= busy_next & (fetch_wanted_next != 4'd0);
+        node_pack_address <= {fetch_tag_next, 5'(fetch_split_next ? int'(fetch_slot_next) + 1 : 0)};
+        fetch_slot <= fetch_slot_next;
+      end
+    end
+
   end
 
   // STEP SEQUENCE
-  logic busy_next;
-  logic finishing;
+  assign busy_next = tile_start | (busy & ~finishing);
 
-  assign finishing = step_go & step_final & ~needs_end;
-  assign busy_next = handshake | (busy & ~finishing);
-
-  always_ff @(posedge unit_clk) begin
-    if (reset_logic) begin
-      busy <= 1'b0;
-      first_step <= 1'b0;
-      end_step <= 1'b0;
-      quadrant <= 2'd0;
-      half <= 1'b0;
-      word_index <= 3'd0;
-      read_index <= 3'd0;
-      offset <= 8'd0;
-      need <= 4'd0;
-      have <= 4'd0;
-    end else if (handshake) begin
-      busy <= 1'b1;
-      first_step <= 1'b1;
-      end_step <= 1'b0;
-      quadrant <= 2'd0;
-      half <= 1'b0;
-      word_index <= 3'd0;
-      read_index <= 3'd0;
-      offset <= 8'd0;
-      need <= need_in;
-      have <= 4'd0;
-    end else begin
-      busy <= busy_next;
-      have <= have_next;
-      if (pre_read) begin
-        read_index <= read_index + 3'd1;
-      end
-      if (step_go) begin
-        first_step <= 1'b0;
-        read_index <= 3'd0;
-        offset <= step_last ? 8'd0 : fill[7:0];
-        end_step <= needs_end;
-        if (kind_raw) begin
-          word_index <= word_index + 3'd1;
-        end
-        if (kind_quadrant | (kind_pair & half)) begin
-          quadrant <= quadrant + 2'd1;
-        end
-        if (kind_pair) begin
-          half <= ~half;
-        end
-      end
-    end
+  if (LANES != 32) begin : g_entry
+    assign entry_busy_next = busy_next;
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (reset_logic) begin
-      node_pack_read <= 1'b0;
-      node_pack_address <= 7'd0;
-      fetch_slot <= 2'd0;
-    end else begin
-      node_pack_read <= busy_next & (fetch_wanted_next != 4'd0);
-      node_pack_address <= {fetch_tag_next, 5'(fetch_split_next ? int'(fetch_slot_next) + 1 : 0)};
-      fetch_slot <= fetch_slot_next;
+  if (LANES == 32) begin : g_step_state
+
+    // A tile's last step leaves the step state as the next tile starts it, so only busy looks at
+    // the take, which comes late in the cycle.
+    always_ff @(posedge unit_clk) begin
+      if (reset_logic) begin
+        busy <= 1'b0;
+        first_step <= 1'b1;
+        quadrant <= 2'd0;
+        half <= 1'b0;
+        word_index <= 3'd0;
+        read_index <= 3'd0;
+        offset <= 8'd0;
+      end else begin
+        busy <= busy_next;
+        if (pre_read) begin
+          read_index <= read_index + 3'd1;
+        end
+        if (step_go) begin
+          first_step <= step_final;
+          read_index <= 3'd0;
+          offset <= step_last ? 8'd0 : fill[7:0];
+          if (kind_raw) begin
+            word_index <= step_final ? 3'd0 : word_index + 3'd1;
+          end
+          if (kind_quadrant | (kind_pair & half)) begin
+            quadrant <= quadrant + 2'd1;
+          end
+          if (kind_pair) begin
+            half <= ~half;
+          end
+        end
+      end
     end
+
+  end else begin : g_step_state_start
+
+    always_ff @(posedge unit_clk) begin
+      if (reset_logic) begin
+        busy <= 1'b0;
+        first_step <= 1'b0;
+        quadrant <= 2'd0;
+        half <= 1'b0;
+        word_index <= 3'd0;
+        read_index <= 3'd0;
+        offset <= 8'd0;
+      end else if (tile_start) begin
+        busy <= 1'b1;
+        first_step <= 1'b1;
+        quadrant <= 2'd0;
+        half <= 1'b0;
+        word_index <= 3'd0;
+        read_index <= 3'd0;
+        offset <= 8'd0;
+      end else begin
+        busy <= busy_next;
+        if (pre_read) begin
+          read_index <= read_index + 3'd1;
+        end
+        if (step_go) begin
+          first_step <= 1'b0;
+          read_index <= 3'd0;
+          offset <= step_last ? 8'd0 : fill[7:0];
+          if (kind_raw) begin
+            word_index <= word_index + 3'd1;
+          end
+          if (kind_quadrant | (kind_pair & half)) begin
+            quadrant <= quadrant + 2'd1;
+          end
+          if (kind_pair) begin
+            half <= ~half;
+          end
+        end
+      end
+    end
+
   end
 
   // BANK RELEASE
-  // A one-leaf tile needs only its anchor from the bank, which is held from the handshake, so
-  // its bank is released at once. Its node and leaf records stay safe, because the next tile of
-  // the same tag is loaded only after the following tile's bank has been released.
-  logic leaf_tile_taken;
   logic last_bank_step;
 
-  assign leaf_tile_taken = handshake & (result_mode == 2'd0) & (result_tile_form != 2'd2);
-  assign last_bank_step = step_go & step_final & ~end_step & ~kind_tile;
+  if (LANES == 32) begin : g_release
 
-  always_ff @(posedge clk) begin
-    if (reset_logic) begin
-      bank_release <= 1'b0;
-      release_bank <= 2'd0;
-    end else begin
-      bank_release <= leaf_tile_taken | last_bank_step;
-      if (leaf_tile_taken) begin
-        release_bank <= result_bank;
-      end else if (last_bank_step) begin
-        release_bank <= tile_bank;
+    // Every tile keeps its bank up to its last step, one-leaf tiles included, so that a release
+    // never meets another in the same cycle.
+    assign last_bank_step = step_go & step_final;
+
+    always_ff @(posedge clk) begin
+      if (reset_logic) begin
+        bank_release <= 1'b0;
+        release_bank <= 2'd0;
+      end else begin
+        bank_release <= last_bank_step;
+        if (last_bank_step) begin
+          release_bank <= tile_bank;
+        end
       end
     end
+
+  end else begin : g_release_early
+
+    // A one-leaf tile needs only its anchor from the bank, which is held from the handshake, so
+    // its bank is released at once. Its node and leaf records stay safe, because the next tile of
+    // the same tag is loaded only after the following tile's bank has been released.
+    logic leaf_tile_taken;
+
+    assign leaf_tile_taken = handshake & (result_mode == 2'd0) & (result_tile_form != 2'd2);
+    assign last_bank_step = step_go & step_final & ~end_step & ~kind_tile;
+
+    always_ff @(posedge clk) begin
+      if (reset_logic) begin
+        bank_release <= 1'b0;
+        release_bank <= 2'd0;
+      end else begin
+        bank_release <= leaf_tile_taken | last_bank_step;
+        if (leaf_tile_taken) begin
+          release_bank <= result_bank;
+        end else if (last_bank_step) begin
+          release_bank <= tile_bank;
+        end
+      end
+    end
+
   end
 
   // BUFFER RESERVATIONS
@@ -472,7 +673,6 @@ module zcmp_packer #(
   logic [8:0] meta_reserved;
   logic [2:0] words_in;
   logic [7:0] room_for;        // bit w: room for a tile of w words
-  logic       ready_next;
 
   assign words_in = (result_mode != 2'd0) ? 3'd6 : result_length[10:8] + {2'd0, |result_length[7:0]};
 
@@ -482,7 +682,7 @@ module zcmp_packer #(
     end
   end
 
-  assign ready_next = result_valid & ~handshake & ~busy_next & room_for[words_in] & (meta_reserved < 9'(META_CAPACITY));
+  assign ready_next = result_valid & ~handshake & ~entry_busy_next & room_for[words_in] & (meta_reserved < 9'(META_CAPACITY));
 
   always_ff @(posedge clk) begin
     if (reset_logic) begin
@@ -505,7 +705,7 @@ module zcmp_packer #(
 
   always_comb begin
     pixel_select = 256'd0;
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       for (int w = 0; w < 6; w++) begin
         if (tile_raw & (tile_bank == 2'(b)) & (word_index == 3'(w))) begin
           pixel_select = pixel_select | bank_pixels[1536*b + 256*w +: 256];
@@ -523,6 +723,7 @@ module zcmp_packer #(
   end
 
   // FORM STAGE REGISTERS
+  logic [255:0] step_pixels;
   logic         d1_valid;
   logic         d1_read_arrive;
   logic [255:0] d1_pixels;
@@ -555,8 +756,15 @@ module zcmp_packer #(
     end
   end
 
+  // At 32 lanes a one-leaf tile keeps its bank, whose first block starts with the anchor.
+  if (LANES == 32) begin : g_step_pixels
+    assign step_pixels = pixel_select;
+  end else begin : g_step_anchor
+    assign step_pixels = kind_tile ? {232'd0, tile_anchor} : pixel_select;
+  end
+
   always_ff @(posedge pixel_clk) begin
-    d1_pixels <= kind_tile ? {232'd0, tile_anchor} : pixel_select;
+    d1_pixels <= step_pixels;
     d1_kind_tile <= kind_tile;
     d1_kind_quadrant <= kind_quadrant;
     d1_kind_pair <= kind_pair;
@@ -578,9 +786,11 @@ module zcmp_packer #(
   end
 
   // GRADIENT SLOTS
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] gradient_slot [4];
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar s = 0; s < 4; s++) begin : g_slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [47:0] value;
 
     always_ff @(posedge slot_clk[s]) begin
@@ -628,7 +838,11 @@ module zcmp_packer #(
     end
   end
 
-  assign gradient = gradient_slot[d1_quadrant];
+  if (LANES == 32) begin : g_gradient_read
+    assign gradient = node_read_data[47:0];
+  end else begin : g_gradient_slot
+    assign gradient = gradient_slot[d1_quadrant];
+  end
 
   always_comb begin
     leaf_body = 202'd0;
@@ -781,12 +995,58 @@ module zcmp_packer #(
     accumulator <= s3_emit ? {55'd0, high_word} : merged;
   end
 
-  assign word_valid = s3_valid & (s3_emit | s3_last);
-  assign word_data = merged;
-  assign word_last = s3_last;
-  assign meta_write = s3_valid & s3_last & word_ready;
-  assign meta_length = s3_length;
-  assign meta_mode = s3_mode;
+  logic unit_wake;
+
+  if (LANES == 32) begin : g_tail
+
+    // TAIL WORD
+    // A last step that crosses a word leaves the tile's last bits in the accumulator. They are
+    // written in the next cycle, in which the next tile's first step merges without a word.
+    logic        s3_tail;
+    logic        tail_valid;
+    logic        tail_valid_next;
+    logic [10:0] tail_length;
+    logic [1:0]  tail_mode;
+
+    assign s3_tail = s3_last & s3_emit & (s3_length[7:0] != 8'd0);
+    assign tail_valid_next = word_ready ? (s3_valid & s3_tail) : tail_valid;
+
+    always_ff @(posedge unit_clk) begin
+      if (reset_logic) begin
+        tail_valid <= 1'b0;
+      end else begin
+        tail_valid <= tail_valid_next;
+      end
+    end
+
+    always_ff @(posedge accumulator_clk) begin
+      if (s3_tail) begin
+        tail_length <= s3_length;
+        tail_mode <= s3_mode;
+      end
+    end
+
+    assign word_valid = tail_valid | (s3_valid & (s3_emit | s3_last));
+    assign word_data = tail_valid ? accumulator : merged;
+    assign word_last = tail_valid | (s3_last & ~s3_tail);
+    assign meta_write = word_ready & (tail_valid | (s3_valid & s3_last & ~s3_tail));
+    assign meta_length = tail_valid ? tail_length : s3_length;
+    assign meta_mode = tail_valid ? tail_mode : s3_mode;
+    assign pipe_active = s2_valid | s3_valid | tail_valid;
+    assign unit_wake = entry_busy_next | tail_valid_next;
+
+  end else begin : g_last
+
+    assign word_valid = s3_valid & (s3_emit | s3_last);
+    assign word_data = merged;
+    assign word_last = s3_last;
+    assign meta_write = s3_valid & s3_last & word_ready;
+    assign meta_length = s3_length;
+    assign meta_mode = s3_mode;
+    assign pipe_active = s2_valid | s3_valid;
+    assign unit_wake = node_pack_grant;
+
+  end
 
   // GATE ENABLES
   // Each enable register holds the next cycle's load condition and is forced on in reset.
@@ -803,7 +1063,7 @@ module zcmp_packer #(
   assign s3_valid_next = word_ready ? s2_valid : s3_valid;
 
   always_ff @(posedge clk) begin
-    unit_enable <= reset_logic | ready_next | busy_next | d1_valid_next | d1_read_arrive_next | s2_valid_next | s3_valid_next | node_pack_grant;
+    unit_enable <= reset_logic | ready_next | busy_next | d1_valid_next | d1_read_arrive_next | s2_valid_next | s3_valid_next | unit_wake;
     tile_enable <= reset_logic | ready_next;
     pixel_enable <= reset_logic | (word_ready_next & busy_next);
     residual_enable <= reset_logic | (word_ready_next & d1_read_arrive_next);
@@ -811,13 +1071,12 @@ module zcmp_packer #(
     low_enable <= reset_logic | (word_ready_next & s2_valid_next);
     high_enable <= reset_logic | (word_ready_next & s2_valid_next & s2_emit_next);
     accumulator_enable <= reset_logic | (word_ready_next & s3_valid_next);
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       slot_enable[s] <= reset_logic | (node_pack_grant & (fetch_slot == 2'(s)));
     end
   end
 
   // STATUS
   assign packer_idle = ~busy & (data_reserved == 7'd0) & (meta_reserved == 9'd0);
-  assign pipe_active = s2_valid | s3_valid;
 
 endmodule
