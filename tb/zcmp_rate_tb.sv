@@ -653,8 +653,9 @@ module zcmp_rate_tb;
     judge("stream_421_tile_cycles", steady_interval(1), goal);
   endtask
 
-  // The stream is long enough for staging to fill at any rate above 8.5 cycles a tile, so the
-  // input handshakes then pace at the block's own tile interval.
+  // At 9 cycles a tile or more, staging fills within the first 200 of the 288 tiles, and the
+  // input handshakes then pace at the block's own interval. A smaller excess shows only at the
+  // output.
   task automatic run_worst_back_to_back();
     int    passes = 6;
     int    n;
@@ -679,6 +680,8 @@ module zcmp_rate_tb;
   // with a beat waiting means staging is full, which only happens once every bank is held.
   task automatic run_tags_backpressure();
     int per_tag [8] = '{default: 0};
+    int fewest;
+    int most;
     valid_gap_percent = 5;
     data_stall = '{0, 40, 24, 0};
     meta_stall = '{0, 40, 24, 0};
@@ -694,8 +697,10 @@ module zcmp_rate_tb;
     wait_drained("long metadata stalls", 200000);
     quiet_sinks();
     for (int i = 0; i < out_meta_edges.size(); i++) per_tag[i % 8]++;
+    fewest = per_tag.min()[0];
+    most = per_tag.max()[0];
     $display("bench: %0d tiles out, %0d to %0d a tag, at most %0d tiles inside the block, %0d input stalls of %0d cycles or more",
-             out_meta_edges.size(), per_tag[7], per_tag[0], max_in_flight, long_stalls, LONG_STALL);
+             out_meta_edges.size(), fewest, most, max_in_flight, long_stalls, LONG_STALL);
     if (out_meta_edges.size() != 3 * set_count[SET_RANDOM]) fail("tiles lost");
     if (long_stalls < 8) fail($sformatf("only %0d long input stalls, the stalls did not fill the block repeatedly", long_stalls));
   endtask
