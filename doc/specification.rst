@@ -399,16 +399,19 @@ Decision known                                         tile    Q0 and Q1  Q2 and
 G0 and G1 are the eight 2x2 nodes of Q0 and Q1, one per lane group, issued
 in cycle 6 only if Q0 or Q1 split, and likewise G2 and G3 in cycle 7. Their
 decisions arrive in cycles 10 and 11 and steer nothing. Every tile takes at
-most 8 issue cycles, so every tile is held to the 8 cycles of ingest. A
-one-leaf tile is known at cycle 5 and a split tile whose Q2 and Q3 are
-leaves at cycle 7. Whether the next tile takes the cycles so freed does not
-change the rate, which ingest holds at 8.
+most 8 issue cycles, so every tile is held to the 8 cycles of ingest. The
+issue stage takes the tile decision from the sequencer's registered event in
+cycle 5, so a one-leaf tile takes 6 issue cycles, a tile where only Q0 or Q1
+splits 7, and a tile where Q2 or Q3 splits 8. Whether the next tile takes
+the cycles so freed does not change the rate, which ingest holds at 8.
 
 The checks-to-decision half of the loop forms two quadrant decisions a
 cycle, each from 16 lanes as at 16 lanes, and the tile decision from all 32
 lanes of each of its two groups. That reduction has one more AND level than
 at 16 lanes, where this half had +343 ps of slack at SS (run record,
-sign-off at RTL freeze). The decision-to-issue half selects into eight lane
+sign-off at RTL freeze). Because the issue stage reads the tile decision one
+cycle later from the sequencer's event register, the 32-lane AND stays off
+the checks-to-decision path. The decision-to-issue half selects into eight lane
 group registers, and the coefficients fan out from them to 32 lanes, twice
 the load of the 16-lane block.
 
@@ -464,15 +467,22 @@ node stack     ``fakeregfile_128x64``      Node records at {tag[2:0],
                                            index[3:0]}, read by the packer
 leaf records   ``fakeregfile_128x64``      Residual records at {tag[2:0],
                                            index[3:0]}
-output buffer  4 x ``fakeregfile_128x64``  Data word FIFO of 128 x 256 bits,
-                                           the four macros side by side with
-                                           64 bits each, one write and one
-                                           read a cycle
+output buffer  4 x ``fakeregfile_128x64``  Data word FIFO of 64 x 256 bits
+                                           in rows 0 to 63, the four macros
+                                           side by side with 64 bits each,
+                                           one write and one read a cycle
 metadata FIFO  ``fakeram7_256x32``         As at 16 lanes
 =============  ==========================  ====================================
 
+The output buffer at 32 lanes keeps the 64-word depth of the 16-lane block,
+although its macros hold 128 rows, so that the metadata stream leads held
+data by no more than the bound of the ZCMP interface (Buffers between the two outputs).
+The rate comes from the second port, not from the depth.
+
 Every macro sits behind a wrapper (``zcmp_regfile_128x64``,
-``zcmp_sram_64x256``, ``zcmp_sram_256x32``). The kit ships timing for these
+``zcmp_sram_256x32``). The 16-lane output buffer's macro and its clock gate
+sit in a named block of the output buffer (``u_sram``), which keeps the
+release 1.3 instance names. The kit ships timing for these
 macros at the typical corner only, so their timing is derated by 10% and
 every figure that rests on it is an estimate.
 

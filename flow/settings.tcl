@@ -206,11 +206,12 @@ if {$grade eq "fast"} {
 }
 
 # THE 32-LANE DERIVATIVE
-# The settings that differ from the 1.0 GHz grade's, each with its reason. The outline is the
-# first one, drawn from the estimate of 62,000 placed cells and 10 macros at 54%.
+# The settings that differ from the 1.0 GHz grade's, each with its reason.
 if {$grade eq "zcmp32"} {
-  set core_rows 493                   ;# 133.11 um, for 1.46 H^2 of core beside the keep-out
-  set core_sites 3704                 ;# 200.02 um, a 3:2 core
+  # Fixed from the first routed area (run zcmp32-1: 10,077 um2 of cells and taps and
+  # 2,879 um2 of macros, 49.9% of the first outline) for 54% over the core less the keep-out.
+  set core_rows 475                   ;# 128.25 um
+  set core_sites 3562                 ;# 192.35 um, a 3:2 core
   # The output buffer is four register files, two columns of two below the keep-out, as the
   # four stack to more than its 106 um of east edge. The floorplan derives the columns.
   set macro_plan {
