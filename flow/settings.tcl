@@ -209,9 +209,11 @@ if {$grade eq "fast"} {
 # The settings that differ from the 1.0 GHz grade's, each with its reason.
 if {$grade eq "zcmp32"} {
   # Fixed from the first routed area (run zcmp32-1: 10,077 um2 of cells and taps and
-  # 2,879 um2 of macros, 49.9% of the first outline) for 54% over the core less the keep-out.
-  set core_rows 475                   ;# 128.25 um
-  set core_sites 3562                 ;# 192.35 um, a 3:2 core
+  # 2,879 um2 of macros, 49.9% of the first outline). A core for 54% stopped the clock tree
+  # stage (run zcmp32-2: no tree level brought the third staging macro's clocks within 20 ps
+  # of the 60 ps SRAM lead), so the core is sized for 52%, nearer the first outline's tree.
+  set core_rows 484                   ;# 130.68 um
+  set core_sites 3630                 ;# 196.02 um, a 3:2 core
   # The output buffer is four register files, two columns of two below the keep-out, as the
   # four stack to more than its 106 um of east edge. The floorplan derives the columns.
   set macro_plan {
@@ -221,7 +223,7 @@ if {$grade eq "zcmp32"} {
     output_buffer fakeregfile_128x64 {u_back*output*}        4 R0 west
     metadata      fakeram7_256x32    {u_back*meta*}          1 R0 west
   }
-  # Twice the lane logic on a core 13% taller widens the band from 47 to 78 um, and the
+  # Twice the lane logic on a taller core widens the band from 47 to 78 um, and the
   # fourth pixel bank moves its west side by 6 um.
   set lane_band {56.0 134.0}
   # One cluster for about 1,200 placed cells, as at 16 lanes, keeps the spares above 1% of
