@@ -360,13 +360,39 @@ the grades, so the views of one grade are not valid for the other.
 ``make read-views`` reads the views of both grades into the small parent,
 each with its own periods.
 
+The 32-lane derivative
+----------------------
+
+``zcmp32`` is the block with 32 lanes, which takes every tile in the 8
+cycles of ingest, so the render back end never waits for it. The cell is
+still named ``zcmp``, with the same ports, clocks, modes, port budgets,
+resets, layers and supply pins, so the parent's connections and constraints
+are those of the 16-lane block.
+
+- Footprint: 200.34 um wide and 135.00 um high (27,046 um2), against
+  181.98 x 122.31 um for the 16-lane block, with a keep-out of one fifth of
+  the height at the north-east corner.
+- Pins: the same sides and layers as the 16-lane block (tile input west,
+  outputs east, AXI4-Lite south, clocks, resets and scan north), spread
+  along the derivative's own edges. They are not at the 16-lane block's
+  positions, so the derivative does not drop into a 16-lane block's place.
+- Ten macros instead of seven: the output buffer is four register files,
+  which the drop analysis counts at 1.5 mW each like the other SRAMs.
+- The ID register reads 0x5A43_0020.
+
+The derivative is not yet signed off, and its hand-off views have not been
+written. Until they are, its pin positions and timing views come only from
+a build (``make views-zcmp32``), and the parent should not take them as
+released.
+
 What rests on estimates
 -----------------------
 
 - Every figure that touches an SRAM (its timing arcs, the block's power and
   the drop) rests on the SRAMs' typical-only views.
-- The block elaborates at ``LANES`` = 16 only. The cell counts for 8 and 32
-  lanes in the run records are estimates.
+- The 16-lane block's figures are its sign-off's. Those of ``zcmp32`` come
+  from its layout runs in the ZCMP release 1.4 run record and are not signed
+  off.
 
 The README states whether the layout of these views has signed off, with its
 run and commit.

@@ -361,3 +361,39 @@ the figure.
      - -
      - -
      - -
+   * - `zcmp32-1 <release_1_4.rst>`_
+     - 95efa8a, first outline
+     - make GRADE=zcmp32 eco gds on a 200.02 x 133.11 um core: routed, utilization 49.9% under the target (router's figures)
+     - +16.9
+     - 0
+     - +8.4
+     - -
+     - -
+     - 56,886 cells, 49.9%
+   * - `zcmp32-2 <release_1_4.rst>`_
+     - 95efa8a, core for 54%
+     - make GRADE=zcmp32 eco on a 192.35 x 128.25 um core: the clock tree stage stopped (third staging macro's clock lead)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `zcmp32-3 <release_1_4.rst>`_
+     - acbddc9
+     - make GRADE=zcmp32 eco gds on a 196.02 x 130.68 um core: routed at 51.8% (router's figures); signoff run of that layout below
+     - +14.1
+     - 0
+     - +8.7
+     - -
+     - -
+     - 56,808 cells, 51.8%
+   * - `zcmp32-signoff-1 <release_1_4.rst>`_
+     - acbddc9, layout of zcmp32-3
+     - signoff run signoff/zcmp32.toml (not a fresh clone): SIGNOFF FAIL, 26 passed; power and ir stop on the limits' fakeram7_64x256 (pending), record has no row
+     - +19.9
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 51,863 cells, 51.8%

@@ -10,8 +10,8 @@ one AXI4-Stream output, with a 32-bit metadata beat per tile on another. A
 tile whose stream would exceed 1,024 bits goes out raw. Control and counters
 sit behind AXI4-Lite on a clock of half the core rate. The block holds seven
 SRAM macros: three staging register files, the node stack, the leaf records,
-the output buffer and the metadata FIFO. A 32-lane derivative, `zcmp32`, is
-in progress as release 1.4 and is not yet built (Release 1.4 below).
+the output buffer and the metadata FIFO. A 32-lane derivative, `zcmp32`,
+with ten macros in an outline of its own, is release 1.4 (below), still open.
 
 ![Routed layout, 1.0 GHz grade](doc/images/zcmp_layout.png)
 ![Routed layout, 1.1 GHz grade](doc/images/zcmp_fast_layout.png)
@@ -31,7 +31,9 @@ The RTL is frozen at commit 18205db, and the outline with it: a die
 freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. The RTL of release 1.3 is that of release 1.2
 (18205db with the register gate change of design review R20), for both
-grades, and `eco/` holds no change.
+grades, and `eco/` holds no change. Release 1.4 adds the branches for 8
+and 32 lanes beside the 16-lane logic, whose synthesized netlist is
+unchanged.
 
 Release 1.3 adds the 1.1 GHz grade (`runs/release_1_3.rst`). Both grades
 come from one RTL and one set of stage scripts, and share the floorplan,
@@ -86,14 +88,13 @@ the outline and pins (held for the 1.1 GHz grade by `[frozen]` against the
 1.0 GHz grade's routed layout), the spare cells, the hand-off views of both
 grades, and the project's own checks (Vt share, gating, gate activity, the
 register gate, scan shift through every chain, power ratios, floorplan
-rules, four-state reset, counter-clear proofs). No sign-off item is pending,
-so there is no `signoff/pending`. What is open or thin:
+rules, four-state reset, counter-clear proofs). No sign-off item of the
+16-lane grades is pending; `signoff/pending` holds only the derivative's
+power and drop. What is open or thin:
 
-- `LANES` of 8 and 32 do not elaborate yet: the issue stage, sequencer,
-  packer and output buffer at those lane counts have not landed. The short
-  runs at 8 lanes and every item of the 32-lane derivative are open
-  (Release 1.4 below), and the 8 and 32 lane cell counts in
-  `runs/synthesis_16.rst` are estimates.
+- The 32-lane derivative is open (Release 1.4 below). At 8 lanes the
+  testbench's workload run fails on its fixed ingest goal of 8 cycles
+  (10.90), which a one-leaf tile cannot meet at 8 lanes.
 - Three mutants of the sign-off's draw survive its testbench. The two at
   gate enables are caught by the gate-activity check and the counter-clear
   one is proved equivalent under the minimum reset length
@@ -117,49 +118,74 @@ so there is no `signoff/pending`. What is open or thin:
 ## Release 1.4 (open)
 
 Release 1.4 is `zcmp32`, the block with `LANES` = 32 in an outline of its
-own, which is to take every tile, a fully split one included, in the 8
-cycles of ingest (ZCMP specification, The 32-lane derivative). It keeps the
-block's ports, clocks, modes, port budgets, resets, layers and targets. It
-is not yet built: the figures of this section are those of the 16-lane
-block, and nothing of `zcmp32` is signed off. `runs/release_1_4.rst` says
-what was run.
+own, which takes every tile, a fully split one included, in the 8 cycles of
+ingest (ZCMP specification, The 32-lane derivative). It keeps the block's
+ports, clocks, modes, port budgets, resets, layers and targets. The top
+module stays `zcmp`; `design_zcmp32.json` sets the define `ZCMP_LANES` = 32,
+and `make GRADE=zcmp32 eco` builds it into `build/zcmp32/`. Its record is
+`runs/release_1_4.rst`.
 
-Landed so far (figures from commit c7f9c2f):
+![Routed layout of zcmp32, run zcmp32-3](doc/images/zcmp32_layout.png)
 
-- The specification takes in the derivative (schedule and decision loop at
-  32 lanes, record capture, memory ports against 8 cycles a tile, the bank
-  hold chain with its bounds, the first outline from the plan's estimate),
-  and the design review has rows D1 to D4, all open.
-- One RTL for every lane count: the top takes `LANES` from the define
-  `ZCMP_LANES`, set only by `design_zcmp32.json`, and the front (loader,
-  pixel banks, coefficient unit) sizes itself for four banks and 3-bit tags
-  at 32 lanes. At 16 lanes the synthesized netlist and both grades' routed
-  DEFs are byte for byte those of release 1.3 (run lanes16-identity-1), so
-  the sign-off of both grades stands.
-- The build level `GRADE=zcmp32` (`make signoff-zcmp32`, `make
-  views-zcmp32`, `signoff/zcmp32.toml`), and `make lanes8-check` for the
-  8-lane configuration.
-- The rate testbench `tb/zcmp_rate_tb.sv` with its model vectors: the
-  533-bit tile, a stream of 421-bit tiles, back-to-back worst-case tiles,
-  every tag live under backpressure and raw tiles after an output stall,
-  each held to max(8, 192/`LANES`) cycles. All five pass at 16 lanes at
-  12.00 cycles a tile (run rate-16-1), and CI runs them.
-- The tool scripts and command lines of the metal ECO moved into `tools/`,
-  and the documents and run records speak of synthesis, the router, the
-  simulator and the equivalence checker.
+The picture is the routed layout of run zcmp32-3 (commit acbddc9), drawn by
+`make readme-picture GRADE=zcmp32` (generated): staging on the west edge,
+node stack and leaf records on the north edge, the four output-buffer
+register files in two columns on the east edge below the keep-out, with the
+metadata macro west of them.
 
-| Target of `zcmp32` | Limit | Status |
+The 16-lane RTL is still release 1.3's: its synthesized netlist and both
+grades' routed DEFs rebuild byte for byte (run lanes16-identity-1), so the
+sign-off of both grades stands. At 8 lanes the RTL synthesizes and passes
+the short runs (`make lanes8-check`).
+
+Run zcmp32-3 is `make GRADE=zcmp32 eco gds` at commit acbddc9, and run
+zcmp32-signoff-1 is `signoff run signoff/zcmp32.toml` on that layout, in a
+folder built from that commit (not a fresh clone: the clean `make
+signoff-zcmp32` has not been run). Its verdict is SIGNOFF FAIL with 26
+checks passed: power and drop could not run, because the derivative's locked
+limits count `fakeram7_64x256`, which the derivative no longer has (pending
+in `signoff/pending`), and the record has no row for `zcmp32` yet.
+SRAM figures are estimates.
+
+| Target of `zcmp32` | Limit | zcmp32-3 / zcmp32-signoff-1 |
 |---|---|---|
-| Setup at SS, hold at FF, both modes | at least 0 | open, not built |
-| Worst, split and ingest tile cycles | at most 8 | open: the evaluator and packer at 32 lanes have not landed |
-| Cells | at most 124,000 | open, no synthesis at 32 lanes yet |
-| SLVT share, gated flops | at most 35%, at least 90% | open |
-| Idle and quarter-load power | at most 15% and 40% of full load | open |
-| Static drop, 16 bump positions | under 3% per rail | open |
-| Utilization, outline, keep-out | 54% +- 4, 3:2, one fifth of the height | open; first outline about 200 x 133 um (plan's estimate) |
-| Spares | 1% to 2% | open |
-| DRC, LVS, routing | clean | open |
+| Setup at SS, both modes | at least 0 | +19.9 ps (sign-off) |
+| Hold at FF, both modes | at least 0 | +8.0 ps (sign-off) |
+| Worst, split and ingest tile cycles (`test=workload`) | at most 8 | 7.97, 8.00, 7.99 (sign-off's bench) |
+| Rate cases (`tb/zcmp_rate_tb.sv`) | at most 8 | 8.00 in all four measuring runs |
+| Cells | at most 124,000 | 51,863 (sign-off), 56,808 placed |
+| SLVT share (own check) | at most 35% | 8.39% |
+| Flops behind clock gates (own check) | at least 90% | 99.08% |
+| Idle and quarter-load standard-cell power (own check) | at most 15% and 40% | 3.14% and 28.96% |
+| Utilization (floorplan check) | 54% +- 4 | 51.8% |
+| Die | 3:2, keep-out one fifth of the height | 200.34 x 135.00 um (27,046 um2), keep-out 27.0 um |
+| Spares (floorplan check) | 1% to 2% | 686, 1.21% |
+| Static drop, 16 bump positions | under 3% per rail | open: not run (limits name a macro the derivative lacks) |
+| Power by sign-off | reported | open, same cause |
+| DRC, LVS, routing | clean | clean (sign-off) |
 
+Power at the workload is 21.3 mW in the standard cells (clock 4.5,
+sequential 8.4, combinational 8.4) and 22.2 mW in the ten SRAMs (estimate),
+from the project's power check at TT.
+
+What is open for release 1.4:
+
+- Sign-off: power and drop do not run (`signoff/pending`); the clean `make
+  signoff-zcmp32` from a fresh clone, `--record` and `--release` on the
+  derivative have not been run, so `zcmp32` is not signed off.
+- The derivative's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)
+  have not been written or read into the small parent, and its pins have no
+  committed plan: they are placed by side on every build.
+- The loop report at 32 lanes (D4) and the placed timing by path class were
+  not run; the router's and sign-off's worst slacks cover every path.
+- Utilization is 51.8%, inside 54% +- 4 but not at 54%: the core for 54%
+  stopped the clock tree stage on a staging macro's clock lead (run
+  zcmp32-2).
+- Three mutants survive the sign-off's draw at 32 lanes (one in the issue
+  stage's record capture, two at gate enables).
+- At 8 lanes the testbench's workload run fails on its fixed ingest goal.
+
+## Release 1.3
 ## Release 1.3
 
 Release 1.3 is the pair of layouts of `12_eco` built from commit ac89461:
@@ -271,7 +297,7 @@ derivative into `build/zcmp32/`.
 | `make ir-positions` | the drop at 16 positions of the parent's bump arrays, with the grade's sign-off configuration |
 | `make rate-bench` | the five runs of the rate testbench at the build's lane count |
 | `make lanes8-check` | synthesis at 8 lanes and short runs of both benches there |
-| `make signoff-zcmp32`, `make views-zcmp32` | the sign-off and hand-off views of the 32-lane derivative in `build/zcmp32/` (not yet buildable) |
+| `make signoff-zcmp32`, `make views-zcmp32` | the sign-off and hand-off views of the 32-lane derivative in `build/zcmp32/` (its clean sign-off has not been run) |
 
 The project needs the sign-off command `signoff` and the installed tools; the
 tools that run each step, their versions and their options are in
