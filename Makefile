@@ -94,7 +94,9 @@ $(PNR_DIR)/$($(1)_db).odb: flow/$(1).tcl $(FLOW_COMMON) $(SDC_FILES) $(2)
 	  || { grep -E "ERROR|Error" $(PNR_DIR)/$(1).log | head -20; tail -5 $(PNR_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
 endef
-$(eval $(call stage_rule,floorplan,$(NETLIST) flow/pin_plan.txt))
+# The derivative's pins are placed by side and checked against their committed plan.
+PIN_PLAN := flow/$(if $(filter zcmp32,$(GRADE)),pin_plan_zcmp32.txt,pin_plan.txt)
+$(eval $(call stage_rule,floorplan,$(NETLIST) $(PIN_PLAN)))
 $(eval $(call stage_rule,pdn,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage_rule,scan_swap,$(PNR_DIR)/2_pdn.odb))
 $(eval $(call stage_rule,global_place,$(PNR_DIR)/3_scan_swap.odb))
@@ -133,7 +135,7 @@ $(GDS): $(FINAL_DB) flow/merge_gds.py
 .PHONY: pin-plan
 pin-plan:
 	@test -n "$(PIN_PLAN_DEF)" || { echo "name the layout: make pin-plan PIN_PLAN_DEF=file.def PIN_PLAN_SOURCE='its release'"; exit 1; }
-	python3 tools/pin_plan.py $(PIN_PLAN_DEF) --out flow/pin_plan.txt --source "$(PIN_PLAN_SOURCE)"
+	python3 tools/pin_plan.py $(PIN_PLAN_DEF) --out $(PIN_PLAN) --source "$(PIN_PLAN_SOURCE)"
 
 # HAND-OFF VIEWS
 VIEWS_DIR    := $(BUILD)/views

@@ -199,9 +199,10 @@ foreach row [$block getRows] {
 puts "$removed untapped row pieces removed"
 
 # PINS
-# The pins keep the places of release 1.1, to which the parent has routed. place_pins, run on a
-# changed netlist, moved 573 of them by a track or more. The 32-lane outline has no pin plan
-# yet, so its pins are placed by side, clear of the keep-out's two die edges.
+# The 16-lane pins keep the places of release 1.1, to which the parent has routed. place_pins, run
+# on a changed netlist, moved 573 of them by a track or more. The 32-lane pins are placed by side,
+# clear of the keep-out's two die edges, and must then stand where the derivative's committed pin
+# plan has them, so that a changed netlist cannot move them unnoticed.
 if {$grade eq "zcmp32"} {
   set edge_names {west left east right south bottom north top}
   foreach {side patterns} $pin_sides {
@@ -218,6 +219,28 @@ if {$grade eq "zcmp32"} {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -exclude right:[format %.3f [dbu $keepout_y1]]-[format %.3f [dbu [$die yMax]]] \
     -exclude top:[format %.3f [dbu $keepout_x1]]-[format %.3f [dbu [$die xMax]]]
+  set stream [open [file join [file dirname [info script]] pin_plan_zcmp32.txt]]
+  set moved {}
+  set planned 0
+  while {[gets $stream line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { fail "the pin plan names $name, which is no port" }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $layer $x1 $y1 $x2 $y2]} {
+      lappend moved $name
+    }
+    incr planned
+  }
+  close $stream
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+  }
+  if {$planned != $ports} { fail "the pin plan holds $planned pins for $ports ports" }
+  if {[llength $moved]} { fail "[llength $moved] pins left the pin plan: [lrange $moved 0 9]" }
+  puts "$planned pins stand where flow/pin_plan_zcmp32.txt has them"
 } else {
   set stream [open [file join [file dirname [info script]] pin_plan.txt]]
   while {[gets $stream line] >= 0} {
