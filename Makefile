@@ -427,3 +427,4 @@ include tools/equiv.mk
 -include tools/register_gate.mk
 -include tools/metal_eco.mk
 -include tools/diagnosis.mk
+include tools/paths.mk
