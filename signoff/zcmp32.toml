@@ -1,8 +1,8 @@
 # The 32-lane derivative: the block's RTL with LANES = 32 (set by the define in design_zcmp32.json),
 # the block's stage scripts with the derivative's settings, built into build/zcmp32
-# (make signoff-zcmp32). The drop analysis has no feed points of the derivative's own grid yet,
-# so it feeds the grid at its top straps until make bump-sources GRADE=zcmp32 writes them.
-include = ["signoff/zcmp32.limits.toml", "signoff/zcmp_design.toml", "signoff/zcmp_modes.toml"]
+# (make signoff-zcmp32). The drop analysis feeds the grid at the parent's bumps over the
+# derivative's own straps, from make bump-sources GRADE=zcmp32.
+include = ["signoff/zcmp32.limits.toml", "signoff/zcmp32.bumps.toml", "signoff/zcmp_design.toml", "signoff/zcmp_modes.toml"]
 name = "zcmp32"
 design = "design_zcmp32.json"
 
