@@ -321,7 +321,7 @@ ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff/full
 PROJECT_CHECKS_base := check-floorplan own-checks read-views \
                        register-gate-check register-gate-check-base register-gate-check-netlists
 PROJECT_CHECKS_fast := check-floorplan own-checks read-views
-PROJECT_CHECKS_zcmp32 := check-floorplan own-checks read-views lanes8-check
+PROJECT_CHECKS_zcmp32 := check-floorplan own-checks read-views lanes8-check drop-check lanes16-equiv
 PROJECT_CHECKS   ?= $(PROJECT_CHECKS_$(GRADE))
 ECO_CHECKS       ?= check-floorplan own-checks
 SIGNOFF_VARS_base :=
@@ -428,3 +428,5 @@ include tools/equiv.mk
 -include tools/metal_eco.mk
 -include tools/diagnosis.mk
 include tools/paths.mk
+include tools/drop.mk
+include tools/lanes16_equiv.mk
