@@ -14,7 +14,7 @@ import zcmp_model as model  # noqa: E402
 SCRIPT = "model/gen_vectors.py"
 DEFAULT_OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SET_NAMES = ("directed", "forced", "random", "worst", "split", "ingest", "scene",
-             "rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw")
+             "rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw", "rate_ranges")
 FORCED_SETS = ("forced", "rate_raw")
 FAR_PLANE = model.PIXEL_MASK
 
@@ -585,6 +585,64 @@ def rate_raw_tiles():
     return results
 
 
+def rate_range_tiles():
+    # Gradient limits at every quadrant and every 2x2 position, so that each lane group and both
+    # record sets of the issue stage meet them. Three 2x2 differences lie from -557056 to
+    # -524289, each exactly 2^19 below a difference that is in range.
+    centre = 0x800000
+    quadrant_limits = (98303, 98304, -98304, -98305)
+    pair_limits = (32767, 32768, -32768, -32769, -524289, -540000, -557056)
+
+    def background(base):
+        return [[base + 40000 * (2 * (y // 4) + x // 4) for x in range(8)] for y in range(8)]
+
+    quadrant_cases = []
+    for q in range(4):
+        for axis in "xy":
+            for corner in quadrant_limits:
+                dx, dy = (corner, 0) if axis == "x" else (0, corner)
+                tile = place(background(3000000 + 1000 * q), plane_block(4, centre, dx, dy),
+                             4 * (q % 2), 4 * (q // 2))
+                form = "P" if -3 * 2 ** 15 <= corner < 3 * 2 ** 15 else "S(*)"
+                quadrant_cases.append((f"rate_ranges_q{q}_{axis}_{corner}", tile,
+                                       "S(" + "".join(form if k == q else "C" for k in range(4)) + ")"))
+
+    pair_cases = []
+    for axis in "xy":
+        for difference in pair_limits:
+            form = "P" if -2 ** 15 <= difference < 2 ** 15 else "L"
+            for turn in range(4):
+                quadrants = []
+                signature = "S("
+                for q in range(4):
+                    special = (turn + q) % 4
+                    anchor = centre + 1000 * q
+                    pairs = []
+                    for k in range(4):
+                        if k != special:
+                            pairs.append(constant_block(2, anchor + 9000 * (k + 1)))
+                        elif axis == "x":
+                            pairs.append([[anchor, anchor + difference], [anchor, anchor + difference]])
+                        else:
+                            pairs.append([[anchor, anchor], [anchor + difference, anchor + difference]])
+                    quadrants.append(compose(*pairs))
+                    signature += "S(" + "".join(form if k == special else "C" for k in range(4)) + ")"
+                pair_cases.append((f"rate_ranges_pair_{axis}_{difference}_{turn}", compose(*quadrants),
+                                   signature + ")"))
+
+    # The quadrant cases come twice, one tile apart, so each meets both record sets.
+    cases = (quadrant_cases + [("rate_ranges_constant", constant_block(8, centre), "C")]
+             + quadrant_cases + pair_cases)
+    results = []
+    for name, pixels, pattern in cases:
+        result = model.compress_tile(pixels)
+        require(fnmatch.fnmatchcase(result.tree.signature(), pattern),
+                f"{name}: tree {result.tree.signature()} does not match {pattern}")
+        require(result.mode == model.MODE_COMPRESSED, f"{name}: mode {result.mode}")
+        results.append((name, result))
+    return results
+
+
 # DEPTH SCENE
 def inside(polygon, x, y):
     # Convex polygon in either winding.
@@ -689,6 +747,7 @@ def build_sets():
         "rate_worst": rate_worst_tiles(),
         "rate_random": rate_random_tiles(),
         "rate_raw": rate_raw_tiles(),
+        "rate_ranges": rate_range_tiles(),
     }
 
 

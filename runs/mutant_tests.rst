@@ -201,3 +201,175 @@ Open points
 - The reset proof assumes ``test_mode`` at 0 and the minimum reset length.
   The wiring from the synchronizer to the counters was read, not proved.
 - The synthesized netlist was not run in Verilator.
+
+32 lanes
+--------
+
+The mutant check of ``signoff/zcmp32.toml`` left six survivors, four of
+the 30 drawn over all modules and two of the 20 in control logic. We found
+no test at the ports that catches any of them. Two are range checks that
+the lanes' plane check already covers, three are clock-gate enables whose
+extra loads change no register that an output reads, and the counter flag
+is the 16-lane case above. Each reason is given below with the runs that
+back it. We added one run to the rate testbench, ``+test=range_edges``,
+because the existing runs never reach the condition of mutant 29.
+
+======  =========================  ========================================  =====================================
+Number  File, line                 Mutant                                    Why the ports cannot show it
+======  =========================  ========================================  =====================================
+30      ``zcmp_issue.sv:536``      ``half_available`` stuck at 1             the quadrant fails its plane check
+                                                                             at the corner pixel anyway
+29      ``zcmp_issue.sv:617``      bit 19 of lane group 6's difference       the 2x2 node fails its plane check
+                                   stuck at 1 in the lower range check       at the east or south pixel anyway
+23      ``zcmp_issue.sv:225``      issue gate not forced open in reset       only ``slot_q`` keeps a stale value,
+                                                                             and it is rewritten before use
+97      ``zcmp_back.sv:65``        output stage gate always open             every register behind the gate
+                                                                             holds in the extra cycles
+109     ``zcmp_packer.sv:1070``    packer step gate always open              the extra loads only write step data
+                                                                             that is marked invalid
+11      ``zcmp_counters.sv:26``    counter 0's ``clear_pending`` resets to   equal under the minimum reset
+                                   1                                         length, as proved above
+======  =========================  ========================================  =====================================
+
+Why each one survives
+~~~~~~~~~~~~~~~~~~~~~
+
+Range checks (30, 29). Both mutants can only turn "not available" into
+"available", and availability is ANDed with the lane group plane flags in
+the sequencer. For a quadrant, the coefficient unit writes the gradient
+modulo 2^24 whether or not it is in range. When it is out of range, the
+stored gradient differs from the true one by a multiple of 2^24, so the
+prediction at the corner pixel (i = 3) misses by a multiple of 196,608 and
+that lane's plane flag is low. For a 2x2 node the lanes take the gradient
+from the low 16 bits of the pixel difference. Mutant 29 only acts on
+differences from -557,056 to -524,289, where the prediction misses by a
+multiple of 65,536. The lane arithmetic is wide enough that neither miss
+wraps back into [-2, 1].
+
+Issue gate (23). The gate is shut at the first reset edge only if the
+issue stage was idle in the cycle before, and then every register of
+``issue_busy`` already holds its reset value. ``slot_q`` is the one that
+does not, because the slot holds after a tile ends. The kinds, selects and
+``operand_slot`` that follow it are read only in the start cycle of the
+next tile, where the operand and coefficient registers take the start
+operands and ``operand_valid`` is low.
+
+Output gate (97). The enable is registered from the occupancy of the cycle
+before, so a cycle with the gate shut follows a cycle with no packer stage,
+FIFO entry or skid entry valid. No word or metadata write can arrive in
+it, and every register behind the gate then loads its own value.
+
+Step gate (109). Extra loads of the step registers matter only while
+``word_ready`` is low with a step held. At 32 lanes the output buffer
+writes its input head into the register files in every cycle that it is
+not bypassed, so the input skid buffer never fills and ``word_ready`` is low
+only in the cycle after a core reset, when the packer is empty. The extra
+loads then fall in cycles without a step, and the step data is read only
+behind ``s2_valid``.
+
+Counter flag (11). ``zcmp_counters`` has no lane parameter, and the two
+proofs of the previous section hold unchanged. We ran them again.
+
+What we ran
+~~~~~~~~~~~
+
+All runs are at 32 lanes in Verilator unless the table says otherwise. The
+lockstep wrapper and the probes lived in our build folder and are not part
+of the repository.
+
+- Lockstep. A wrapper named ``zcmp`` holds the RTL and the sign-off's
+  mutated netlist side by side and compares every output bit at every
+  falling ``clk`` edge. The testbench sees the RTL's outputs. We ran all 17
+  runs (11 of ``zcmp_tb``, 6 of ``zcmp_rate_tb``) from a start of all zeros,
+  and again from all ones. From all ones the metadata word is left out
+  while both copies hold ``tvalid`` low, because the SRAM model's read data
+  differ between the copies until the first read.
+- Probes. A wrapper around each testbench counts, by hierarchical
+  reference, the cycles in which each mutant changes its own signal, and
+  the decisions in which availability alone kept a node from being a plane.
+- The gate check, ``tb/zcmp_gate_check_tb.sv``, in poppy with
+  ``ZCMP_LANES=32``, on the RTL and with each of the two ``sed`` edits of
+  the gate check section, which are mutants 97 and 23.
+- ``make proof-clear-pending proof-clear-pending-bad``.
+- The new run on the sign-off's mutated netlist, as the sign-off builds it,
+  with mutants 29 and 30 switched on.
+
+=======================================================  ==============================================
+Check                                                    Result
+=======================================================  ==============================================
+Lockstep, no mutant, 17 runs from zeros and from ones    0 mismatching samples
+Lockstep, mutants 11, 23, 29, 30, 97 and 109             0 mismatching samples in every run
+Lockstep, mutant 0 (caught by the draw)                  mismatches in 14 of 17 runs
+Probe, mutant 30 active (quadrant checked unavailable)   1,689 decisions, none decided by availability
+Probe, mutant 29 active (difference in the band)         12 operands, all in ``range_edges``, and
+                                                         no 2x2 decision of 3,642 unavailable ones was
+                                                         decided by availability
+Probe, mutant 23 active (reset with stale ``slot_q``)    6 resets (``core_reset`` 4,
+                                                         ``resets_together`` 2)
+Probe, mutant 97 active (output gate shut)               20,098 cycles
+Probe, mutant 109 active (step gate shut)                54,097 cycles. ``word_ready`` low outside
+                                                         reset 58 cycles, never with a step held
+Gate check, RTL                                          pass, 31 of 31 reset edges at all 12 gates
+Gate check, mutant 97                                    fail at ``u_back.u_output_gate``, 512 of 512
+                                                         idle edges
+Gate check, mutant 23                                    fail at the issue gate, 0 of 31 reset edges
+Counter proofs                                           both proofs and covers pass, both tasks without
+                                                         their assumption fail
+``range_edges``, mutants 29 and 30                       pass, so both survive
+=======================================================  ==============================================
+
+The gate check is our own and reads internal clocks, which the sign-off's
+benches may not do, so 23 and 97 stay survivors of the draw. ``make
+GRADE=zcmp32 gate-check-mutants`` now passes the lane define to the
+simulator and repeats both gate mutants at 32 lanes, each caught at its
+gate. No check of ours catches mutant 109, whose reason rests on the probe
+counts alone.
+
+The run ``range_edges``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The vector set ``rate_ranges`` (121 tiles, written by
+``model/gen_vectors.py``) puts the gradient limits at every quadrant and
+every 2x2 position:
+
+- quadrant corner differences of 98,303, 98,304, -98,304 and -98,305 along x
+  and along y, in each quadrant, twice and one tile apart, so that both
+  record sets of the issue stage take them
+- 2x2 differences of 32,767, 32,768, -32,768 and -32,769 along x and along y,
+  and three in the band of mutant 29 (-524,289, -540,000 and -557,056), each
+  at all 16 positions of the tile
+
+Every tile is compressed, and the bench checks each word and metadata beat.
+The 2x2 limits of the directed set sit in lane group 0 only. To see that the
+new run reaches the other groups, we made two mutants by hand in a copy of
+the RTL. One has lane group 6 reject an x difference of exactly -32,768,
+the other has lane group 3 reject a y difference of 32,767. Both fail
+``range_edges`` (at tiles 11 and 94) and pass the 16 other runs.
+
+The 17 runs at 32 lanes took 1.8 s together in Verilator (1.1 s for the
+main testbench, 0.7 s for the rate testbench, of which ``range_edges`` took
+0.04 s). ``make rate-bench GRADE=zcmp32`` passes in poppy, and
+``range_edges`` also passes in poppy at 8 and 16 lanes.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/zcmp32.toml --only mutants`` with the new run passed
+in 472 s with the same draw. Over all modules 26 of 30 were caught (24 by a
+failing run, 2 by a hang) and one more was replaced as proved equivalent.
+In control logic 18 of 20 were caught and three were replaced. The six
+survivors are the six above, so the new run changed no verdict.
+
+Open points
+~~~~~~~~~~~
+
+- The reasons for 29 and 30 are reasoning backed by simulation, not a
+  proof. That the coefficient unit writes an out-of-range gradient modulo
+  2^24 follows from its design and shows only indirectly, in that no
+  unavailable quadrant of the 17 runs had all its plane flags high.
+- The lockstep wrapper and the probes are not in the repository, so their
+  counts cannot be repeated from a checkout.
+- ``make gate-check-mutants`` leaves out the lane define and runs at 16
+  lanes. Our 32-lane gate runs were made by hand.
+- The gate check does not watch the packer's step gate, so mutant 109 has
+  no failing check of any kind. Its reason rests on the probe counts.

@@ -17,7 +17,8 @@ module zcmp_rate_tb;
   localparam int SET_WORST  = 2;
   localparam int SET_RANDOM = 3;
   localparam int SET_RAW    = 4;
-  localparam int SET_COUNT  = 5;
+  localparam int SET_RANGES = 5;
+  localparam int SET_COUNT  = 6;
 
   localparam int ERROR_LIMIT   = 20;
   localparam int MIN_INTERVALS = 32;          // steady-state intervals a figure needs
@@ -153,7 +154,7 @@ module zcmp_rate_tb;
   } tile_t;
 
   string cases_dir = "tests/cases";
-  string set_names [SET_COUNT] = '{"rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw"};
+  string set_names [SET_COUNT] = '{"rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw", "rate_ranges"};
   tile_t vectors [$];
   int    set_first [SET_COUNT] = '{default: 0};
   int    set_count [SET_COUNT] = '{default: 0};
@@ -744,6 +745,13 @@ module zcmp_rate_tb;
     expect_register(ADDR_CONTROL, 32'd0, "CONTROL after force_raw");
   endtask
 
+  // Gradient limits at every quadrant and 2x2 position, so every lane group and both record sets
+  // of the issue stage decide them.
+  task automatic run_range_edges();
+    queue_set(SET_RANGES, 1);
+    wait_drained("range_edges", 20000);
+  endtask
+
   // WATCHDOG
   longint watchdog_cycles = 200000;
 
@@ -774,6 +782,7 @@ module zcmp_rate_tb;
       "worst_back_to_back": sets = '{SET_WORST};
       "tags_backpressure":  sets = '{SET_RANDOM};
       "raw_after_stall":    sets = '{SET_RAW};
+      "range_edges":        sets = '{SET_RANGES};
       default: begin
         $display("BENCH FAIL unknown or missing +test=%s", test_name);
         $finish;
@@ -810,6 +819,7 @@ module zcmp_rate_tb;
       "worst_back_to_back": run_worst_back_to_back();
       "tags_backpressure":  run_tags_backpressure();
       "raw_after_stall":    run_raw_after_stall();
+      "range_edges":        run_range_edges();
       default: ;
     endcase
 

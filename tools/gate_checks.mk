@@ -73,7 +73,7 @@ issue_mutant_gate  := u_evaluator.u_issue.u_issue_gate
 
 define gate_mutant
 	$(call mutate,$($(1)_mutant_file),$($(1)_mutant_edit),$(GATE_DIR)/mutant_$(1)/$(notdir $($(1)_mutant_file)))
-	@status=0; $(SIM) sim --threads $(GATE_THREADS) --top zcmp_gate_check_tb $(GATE_MODELS) \
+	@status=0; $(SIM) sim --threads $(GATE_THREADS) --top zcmp_gate_check_tb $(LANE_DEFINE) $(GATE_MODELS) \
 	  $(patsubst $($(1)_mutant_file),$(GATE_DIR)/mutant_$(1)/$(notdir $($(1)_mutant_file)),$(GATE_RTL)) $(GATE_BENCH) \
 	  > $(GATE_DIR)/mutant_$(1).log 2>&1 || status=$$?; \
 	  grep -E '^(gate |GATE CHECK)' $(GATE_DIR)/mutant_$(1).log || tail -20 $(GATE_DIR)/mutant_$(1).log; \

@@ -36,8 +36,9 @@ bench-sim: | $(SIM_BUILD)
 
 # RATE TESTBENCH
 # The rate cases of tb/zcmp_rate_tb.sv at the build's lane count, each held to max(8, 192/LANES)
-# cycles a tile.
-RATE_RUNS := +test=split_533 +test=stream_421 +test=worst_back_to_back +test=tags_backpressure +test=raw_after_stall
+# cycles a tile, and the gradient limits in every lane group, which are checked for content only.
+RATE_RUNS := +test=split_533 +test=stream_421 +test=worst_back_to_back +test=tags_backpressure +test=raw_after_stall \
+             +test=range_edges
 .PHONY: rate-bench
 rate-bench: | $(SIM_BUILD)
 	@failed=""; for run in $(RATE_RUNS); do \
