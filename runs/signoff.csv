@@ -18,6 +18,24 @@ zcmp,setup_slack_ns,0.02527
 zcmp,synth_cells,36446
 zcmp,timed_endpoints,44146
 zcmp,wire_length_um,440872
+zcmp32,bench_ingest_tile_cycles,7.99
+zcmp32,bench_power_from_ns,2139.5
+zcmp32,bench_power_to_ns,2609.5
+zcmp32,bench_scene_tile_cycles,7.86
+zcmp32,bench_split_tile_cycles,8
+zcmp32,bench_worst_tile_cycles,7.97
+zcmp32,cell_area_um2,10417.2
+zcmp32,core_area_um2,25615.9
+zcmp32,die_area_um2,27045.9
+zcmp32,excepted_endpoints,18
+zcmp32,exceptions,7
+zcmp32,hold_slack_ns,0.007999
+zcmp32,max_delays_ns,1
+zcmp32,period_ns,1
+zcmp32,setup_slack_ns,0.019903
+zcmp32,synth_cells,51930
+zcmp32,timed_endpoints,58863
+zcmp32,wire_length_um,706095
 zcmp_eco,bench_ingest_tile_cycles,7.94
 zcmp_eco,bench_power_from_ns,2735.5
 zcmp_eco,bench_power_to_ns,3394.5
