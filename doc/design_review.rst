@@ -282,8 +282,9 @@ marked open is not yet in the project.
 The plan for ``zcmp32`` (ZCMP specification, The 32-lane derivative) was
 read against the 16-lane specification and RTL, with its cases worked by
 hand and nothing simulated. The plan was changed for every finding below.
-Every row is open until its run is in the project. The ``+test`` runs below
-are those of the rate testbench ``tb/zcmp_rate_tb.sv`` at 32 lanes.
+The ``+test`` runs below are those of the rate testbench
+``tb/zcmp_rate_tb.sv`` at 32 lanes, and the slacks those of run zcmp32-3 at
+SS (ZCMP release 1.4 run record).
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +306,9 @@ are those of the rate testbench ``tb/zcmp_rate_tb.sv`` at 32 lanes.
      - At 32 lanes the packer holds a second tile result and takes it during
        the last step. A tile's final partial word is written from the merge
        stage in the next tile's first cycle, so there is no end step
-     - Open. ``+test=split_533`` and ``+test=stream_421``, each at most 8
+     - Closed. ``+test=split_533`` and ``+test=stream_421`` run at 8.00
        cycles a tile, and ``split_tile_cycles`` of ``test=workload`` in the
-       top-level testbench at 32 lanes
+       top-level testbench at 8.00, at 32 lanes
    * - D2
      - The issue stage's one node-stack read port must deliver the records
        of the tile and its four quadrants within the four cycles after the
@@ -319,9 +320,9 @@ are those of the rate testbench ``tb/zcmp_rate_tb.sv`` at 32 lanes.
      - The issue stage captures each record from the coefficient unit's
        write port into its own registers, five for each of two tiles, and
        reads no memory. One node stack remains, read by the packer alone
-     - Open. ``+test=worst_back_to_back``, back-to-back worst-case tiles at
-       8 cycles with the input cycles of every tile reported, and the placed
-       timing of the record capture path in the ZCMP release 1.4 run record
+     - Closed. ``+test=worst_back_to_back`` takes back-to-back worst-case
+       tiles at 8.00 input cycles each. The record capture path has +131.9 ps
+       placed and +138.6 ps routed (``make path-classes``)
    * - D3
      - The first area estimate of the derivative assumed 0.158 um2 a placed
        cell, where the routed 16-lane block used 0.175 with its taps. 62,000
@@ -332,9 +333,9 @@ are those of the rate testbench ``tb/zcmp_rate_tb.sv`` at 32 lanes.
        keep-out. The first outline is about 200 x 133 um with a 27 um
        keep-out, and the output buffer goes in two columns of two with the
        metadata macro west of them
-     - Open. The first synthesis cell count, the placed utilization at the
-       first outline, and the outline fixed from the first routed area, in
-       the ZCMP release 1.4 run record
+     - Closed. The first synthesis gave 51,940 cells, the first outline
+       was 49.9% utilized, and the outline fixed from it (run zcmp32-3) is
+       51.8% utilized, within the 54% +- 4 target
    * - D4
      - The schedule freed the evaluator after 6 cycles for a split tile
        whose quadrants are all leaves, and kept the checks-to-decision
@@ -345,12 +346,12 @@ are those of the rate testbench ``tb/zcmp_rate_tb.sv`` at 32 lanes.
      - The schedule now gives every tile at most 8 issue cycles, and the
        tile decision one more AND level. That half of the loop had +343 ps
        of slack at SS at 16 lanes
-     - Open. ``make loop-report`` on the ``zcmp32`` layout, both halves of
-       the loop with their slack at SS, placed and routed, in the ZCMP
-       release 1.4 run record
+     - Closed. Checks to decision has +205.7 ps placed and +218.4 ps
+       routed, decision to issue +92.6 ps and +60.0 ps (``make
+       loop-report`` and ``make path-classes``)
 
 Two further cases come from the derivative's port budget and tags rather
-than from a finding (ZCMP specification, Memories). Both are open:
+than from a finding (ZCMP specification, Memories). Both pass at 32 lanes:
 
 - a run of raw tiles after a long stall of ``m_axis_data_tready`` must keep
   8 cycles a tile through the two-port output buffer (``+test=raw_after_stall``)

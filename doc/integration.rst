@@ -372,18 +372,30 @@ are those of the 16-lane block.
 - Footprint: 200.34 um wide and 135.00 um high (27,046 um2), against
   181.98 x 122.31 um for the 16-lane block, with a keep-out of one fifth of
   the height at the north-east corner.
-- Pins: the same sides and layers as the 16-lane block (tile input west,
-  outputs east, AXI4-Lite south, clocks, resets and scan north), spread
-  along the derivative's own edges. They are not at the 16-lane block's
-  positions, so the derivative does not drop into a 16-lane block's place.
-- Ten macros instead of seven: the output buffer is four register files,
-  which the drop analysis counts at 1.5 mW each like the other SRAMs.
+- Pins: the same sides and layers as the 16-lane block, spread along the
+  derivative's own edges by the flow's pin placer and recorded in
+  ``flow/pin_plan_zcmp32.txt``, which the floorplan stage holds every build
+  to. They are not at the 16-lane block's positions, so the derivative does
+  not drop into a 16-lane block's place.
+- Ten macros instead of seven: the output buffer is four register files.
 - The ID register reads 0x5A43_0020.
 
-The derivative is not yet signed off, and its hand-off views have not been
-written. Until they are, its pin positions and timing views come only from
-a build (``make views-zcmp32``), and the parent should not take them as
-released.
+The pins lie as follows, in um from the die's lower left corner.
+
+=========  =====  =============================================  ===========
+Side       Layer  Ports                                          Span
+=========  =====  =============================================  ===========
+West       M6     ``s_axis_tile_*``                              y 24.5-105.1
+East       M6     ``m_axis_data_*``, ``m_axis_meta_*``           y 19.9-107.8
+South      M5     ``s_axil_*``                                   x 0.8-199.5
+North      M5     ``clk``, ``rst_n``, ``scan_*``, ``test_mode``  x 0.8-173.2
+=========  =====  =============================================  ===========
+
+``make views-zcmp32`` writes the derivative's hand-off set into
+``build/zcmp32/views/`` with the same file names as the 16-lane block, and
+``make read-views READ_VIEW_GRADES=zcmp32`` reads it into the small parent.
+The README states whether that layout has signed off, with its run and
+commit.
 
 What rests on estimates
 -----------------------

@@ -397,3 +397,39 @@ the figure.
      - -
      - 0
      - 51,863 cells, 51.8%
+   * - `lanes16-equiv-1 <release_1_4.rst>`_
+     - 9e52870
+     - make lanes16-equiv: the 16-lane RTL proved equal to release 1.3's (b3d0253), 10,597 register bits paired in each direction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `zcmp32-views-1 <release_1_4.rst>`_
+     - 81b3e96, layout of zcmp32-3
+     - make views-zcmp32, read-views, loop-report, path-classes and drop-check on the derivative: views read by the parent, drop 1.53% VDD and 1.66% VSS worst of 16 positions (own check, estimate)
+     - +14.1
+     - 0
+     - -
+     - -
+     - -
+     - 56,808 cells, 51.8%
+   * - `signoff-13 <release_1_4.rst>`_
+     - b59f9ad
+     - make signoff from a fresh clone (1.0 GHz grade): SIGNOFF PASS, 29 passed, record compared, every own check passes, DEF 702eacc6 of release 1.2
+     - +25.3
+     - 0
+     - +4.4
+     - -
+     - 0
+     - 42,119 cells, 51.6%
+   * - `signoff-fast-2 <release_1_4.rst>`_
+     - b59f9ad
+     - make signoff-fast from a fresh clone (1.1 GHz grade): SIGNOFF PASS, 30 passed, record compared, every own check passes, DEF 30e99746 of release 1.3
+     - +28.6
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 42,603 cells, 51.8%

@@ -90,7 +90,9 @@ grades, and the project's own checks (Vt share, gating, gate activity, the
 register gate, scan shift through every chain, power ratios, floorplan
 rules, four-state reset, counter-clear proofs). No sign-off item of the
 16-lane grades is pending; `signoff/pending` holds only the derivative's
-power and drop. What is open or thin:
+power and drop. Both grades were signed off again from fresh clones in
+release 1.4 (runs signoff-13 and signoff-fast-2, commit b59f9ad), with the
+same layouts and figures. What is open or thin:
 
 - The 32-lane derivative is open (Release 1.4 below). At 8 lanes the
   testbench's workload run fails on its fixed ingest goal of 8 cycles
@@ -133,56 +135,68 @@ node stack and leaf records on the north edge, the four output-buffer
 register files in two columns on the east edge below the keep-out, with the
 metadata macro west of them.
 
-The 16-lane RTL is still release 1.3's: its synthesized netlist and both
-grades' routed DEFs rebuild byte for byte (run lanes16-identity-1), so the
-sign-off of both grades stands. At 8 lanes the RTL synthesizes and passes
-the short runs (`make lanes8-check`).
+The 16-lane RTL is still release 1.3's. `make lanes16-equiv` proves it
+equal to the RTL of commit b3d0253 (run lanes16-equiv-1), and both 16-lane
+grades were signed off again from fresh clones of commit b59f9ad with
+their release 1.3 layouts (runs signoff-13 and signoff-fast-2, SIGNOFF PASS,
+every own check passing). At 8 lanes the RTL synthesizes and passes the
+short runs (`make lanes8-check`).
 
-Run zcmp32-3 is `make GRADE=zcmp32 eco gds` at commit acbddc9, and run
-zcmp32-signoff-1 is `signoff run signoff/zcmp32.toml` on that layout, in a
-folder built from that commit (not a fresh clone: the clean `make
-signoff-zcmp32` has not been run). Its verdict is SIGNOFF FAIL with 26
-checks passed: power and drop could not run, because the derivative's locked
-limits count `fakeram7_64x256`, which the derivative no longer has (pending
-in `signoff/pending`), and the record has no row for `zcmp32` yet.
-SRAM figures are estimates.
+The figures below come from run zcmp32-signoff-2, `make signoff-zcmp32
+SIGNOFF_ARGS=--record` in a fresh clone of commit 2add504 with an empty
+build folder and HOME, which rebuilt zcmp32-3's layout byte for byte. Its
+verdict is **SIGNOFF OPEN**, with 26 checks passed and every own check
+passing. The sign-off's `power` and `ir` checks stop before running,
+because the derivative's locked limits count `fakeram7_64x256`, which the
+derivative does not have (its output buffer is four `fakeregfile_128x64`).
+Both are listed in `signoff/pending`, and the project's power and drop
+checks stand in. `zcmp32` is therefore **not signed off**, and
+`--release` cannot pass while they are open (run zcmp32-release-1). SRAM
+figures are estimates.
 
-| Target of `zcmp32` | Limit | zcmp32-3 / zcmp32-signoff-1 |
+| Target of `zcmp32` | Limit | zcmp32-signoff-2 (commit 2add504) |
 |---|---|---|
-| Setup at SS, both modes | at least 0 | +19.9 ps (sign-off) |
-| Hold at FF, both modes | at least 0 | +8.0 ps (sign-off) |
-| Worst, split and ingest tile cycles (`test=workload`) | at most 8 | 7.97, 8.00, 7.99 (sign-off's bench) |
+| Setup at SS, both modes | at least 0 | +19.9 ps |
+| Hold at FF, both modes | at least 0 | +8.0 ps |
+| Port registers about the clock mean, SS | within 50 ps | 48.5 ps |
+| Worst, split and ingest tile cycles (`test=workload`) | at most 8 | 7.97, 8.00, 7.99 |
 | Rate cases (`tb/zcmp_rate_tb.sv`) | at most 8 | 8.00 in all four measuring runs |
-| Cells | at most 124,000 | 51,863 (sign-off), 56,808 placed |
+| Cells | at most 124,000 | 51,863 logic, 59,883 placed |
 | SLVT share (own check) | at most 35% | 8.39% |
 | Flops behind clock gates (own check) | at least 90% | 99.08% |
 | Idle and quarter-load standard-cell power (own check) | at most 15% and 40% | 3.14% and 28.96% |
 | Utilization (floorplan check) | 54% +- 4 | 51.8% |
 | Die | 3:2, keep-out one fifth of the height | 200.34 x 135.00 um (27,046 um2), keep-out 27.0 um |
 | Spares (floorplan check) | 1% to 2% | 686, 1.21% |
-| Static drop, 16 bump positions | under 3% per rail | open: not run (limits name a macro the derivative lacks) |
-| Power by sign-off | reported | open, same cause |
-| DRC, LVS, routing | clean | clean (sign-off) |
+| Static drop, worst of 16 bump positions | under 3% per rail | 1.53% VDD, 1.66% VSS by the own check (`make drop-check`, estimate); the sign-off's drop is open |
+| Power by the sign-off | reported | open, same cause; own check 21.3 mW in standard cells and 22.2 mW in the SRAMs at full load |
+| Mutants, all and control | 26 of 30, 14 of 20 | 26, 18 (six survivors, none caught at the ports) |
+| DRC, LVS, routing | clean | clean |
 
-Power at the workload is 21.3 mW in the standard cells (clock 4.5,
-sequential 8.4, combinational 8.4) and 22.2 mW in the ten SRAMs (estimate),
-from the project's power check at TT.
+The hand-off set of `zcmp32` is written by `make views-zcmp32` into
+`build/zcmp32/views/` with the file names of the 16-lane block, and `make
+read-views READ_VIEW_GRADES=zcmp32` reads it into the small parent. Its
+pins are recorded in `flow/pin_plan_zcmp32.txt`, and the integration notes
+(`doc/integration.rst`, The 32-lane derivative) give the footprint and pin
+spans. The run record `runs/release_1_4.rst` holds the timing by path class,
+the loop report, the drop at each position and a comparison with the
+16-lane block (energy per tile at full load 342 pJ against 349 pJ, from the
+own power check).
 
 What is open for release 1.4:
 
-- Sign-off: power and drop do not run (`signoff/pending`); the clean `make
-  signoff-zcmp32` from a fresh clone, `--record` and `--release` on the
-  derivative have not been run, so `zcmp32` is not signed off.
-- The derivative's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC)
-  have not been written or read into the small parent, and its pins have no
-  committed plan: they are placed by side on every build.
-- The loop report at 32 lanes (D4) and the placed timing by path class were
-  not run; the router's and sign-off's worst slacks cover every path.
+- Sign-off of `zcmp32`: the sign-off's power and drop stop on the locked
+  limits' `fakeram7_64x256` (`signoff/pending`), so the verdict is SIGNOFF
+  OPEN and the release run fails on them. The drop figures are the own
+  check's, which read 0.1 to 0.2 points under the sign-off on the 16-lane
+  block.
+- Six mutants survive the sign-off's draw at 32 lanes. None is caught at
+  the ports, and `runs/mutant_tests.rst` gives each reason; the gate check
+  catches the two gate-enable ones, and nothing of ours catches mutant 109.
 - Utilization is 51.8%, inside 54% +- 4 but not at 54%: the core for 54%
   stopped the clock tree stage on a staging macro's clock lead (run
   zcmp32-2).
-- Three mutants survive the sign-off's draw at 32 lanes (one in the issue
-  stage's record capture, two at gate enables).
+- Port register skew has 1.5 ps of margin against its bar.
 - At 8 lanes the testbench's workload run fails on its fixed ingest goal.
 
 ## Release 1.3
@@ -204,6 +218,7 @@ table are in `runs/release_1_3.rst`.
 
 | Layout | Commit | Command |
 |---|---|---|
+| Release 1.4 (open), `zcmp32` | 2add504 or later | `make signoff-zcmp32`, or `make views-zcmp32` for the views alone |
 | Release 1.3, 1.1 GHz grade | ac89461 or later (the 16-lane layouts are unchanged by the commits of release 1.4) | `make signoff-fast`, or `make views-fast` for the views alone |
 | Release 1.3, 1.0 GHz grade (the layout of 1.2) | ac89461 or later | `make signoff`, or `make views` |
 | Release 1.2 | 7e5a500 | `git checkout 7e5a500 && make signoff` |
@@ -278,7 +293,7 @@ derivative into `build/zcmp32/`.
 | `make eco-views`, `make signoff-eco` | the hand-off views and the sign-off of such a metal ECO |
 | `make read-views` | the small parent netlist linked with the abstract and the Liberty of each mode at SS, TT and FF, for both grades |
 | `make diagnosis`, `make clock-power` | hold cells by class, setup paths, cells by Vt and origin, the clock trees, and the clock network's power by part |
-| `make pin-plan` | writes `flow/pin_plan.txt` from a placed layout's pins (run once, for 1.2 from the floorplan of release 1.1) |
+| `make pin-plan` | writes `flow/pin_plan.txt` from a placed layout's pins (run once, for 1.2 from the floorplan of release 1.1); with `GRADE=zcmp32` it writes `flow/pin_plan_zcmp32.txt`, which the derivative's floorplan checks its pins against |
 | `make check-handoff-sdc` | times the routed block with the hand-off SDC and with the block's own constraints, which must agree |
 | `make signoff` | a clean rebuild to GDS and the hand-off views, the whole sign-off, the own checks, the parent's reading of the views and the register gate checks (`make signoff-base`) |
 | `make signoff-fast`, `make views-fast` | the same for the 1.1 GHz grade, whose sign-off holds its pins and outline to the 1.0 GHz grade's routed layout (built first when missing), and its hand-off views |
@@ -295,9 +310,12 @@ derivative into `build/zcmp32/`.
 | `make picture`, `make readme-picture` | the layout pictures |
 | `make bump-sources` | the sign-off's drop feed points from the routed grid, at each rail's worst bump position |
 | `make ir-positions` | the drop at 16 positions of the parent's bump arrays, with the grade's sign-off configuration |
-| `make rate-bench` | the five runs of the rate testbench at the build's lane count |
+| `make rate-bench` | the six runs of the rate testbench at the build's lane count |
 | `make lanes8-check` | synthesis at 8 lanes and short runs of both benches there |
-| `make signoff-zcmp32`, `make views-zcmp32` | the sign-off and hand-off views of the 32-lane derivative in `build/zcmp32/` (its clean sign-off has not been run) |
+| `make signoff-zcmp32`, `make views-zcmp32` | the sign-off, own checks and hand-off views of the 32-lane derivative in `build/zcmp32/` |
+| `make path-classes` | the worst setup path of each path class at SS, placed and routed |
+| `make drop-check` | the own static drop at the 16 bump positions, which stands in for the derivative's sign-off drop |
+| `make lanes16-equiv`, `make lanes16-equiv-mutants` | the proof that the 16-lane RTL equals release 1.3's, and three altered copies that must fail it |
 
 The project needs the sign-off command `signoff` and the installed tools; the
 tools that run each step, their versions and their options are in
