@@ -433,3 +433,21 @@ the figure.
      - -
      - 0
      - 42,603 cells, 51.8%
+   * - `zcmp32-signoff-2 <release_1_4.rst>`_
+     - 2add504
+     - make signoff-zcmp32 SIGNOFF_ARGS=--record from a fresh clone: SIGNOFF OPEN, 26 passed, power and ir pending on the limits' fakeram7_64x256, figures recorded, every own check passes, DEF b56156f2 of zcmp32-3
+     - +19.9
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 59,883 cells, 51.8%
+   * - `zcmp32-release-1 <release_1_4.rst>`_
+     - 2add504, layout and record of zcmp32-signoff-2
+     - signoff run signoff/zcmp32.toml --release: SIGNOFF FAIL, 27 passed, record compared, power and ir fail on the same limits entry
+     - +19.9
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 59,883 cells, 51.8%

@@ -55,10 +55,21 @@ Synthesized netlist md5     4d04bb65      4d04bb65
 1.1 GHz grade DEF md5       30e99746      30e99746
 ==========================  ============  =====================
 
-The netlist being the same file, the equivalence of the 16-lane RTL with
-release 1.3's follows from it and was not run as a separate proof. Neither
-16-lane layout changed, so their sign-off (runs signoff-12 and
-signoff-fast-1) was not repeated.
+The equivalence of the RTL itself is proved by ``make lanes16-equiv`` (run
+lanes16-equiv-1, commit 9e52870). The equivalence checker does not take RTL
+on both sides, so synthesis lowers each release's RTL to generic gates with
+the register names kept, and the checker proves each set of gates against
+both RTLs, register by register from the first cycle, with every input free
+and the seven SRAMs compared at their pins. Both releases have the same 493
+registers (10,510 bits), and each proof paired 10,597 register and clock
+gate bits with no open point. Three altered copies of the RTL fail it
+(``make lanes16-equiv-mutants``): a changed comparison in the loader is
+shown not equivalent with a trace, a changed gate in the single-port output
+buffer's arbitration ends undecided, which also fails, and a renamed
+register fails the name check.
+
+Both 16-lane grades were signed off again from fresh clones of this
+release (runs signoff-13 and signoff-fast-2, below).
 
 Function
 --------
@@ -82,13 +93,17 @@ Run (cycles a tile)             Goal          16 lanes     32 lanes
 (D2, input cycles a tile)
 ``+test=raw_after_stall``       12 / 8        12.00        8.00
 ``+test=tags_backpressure``     pass          pass         pass
+``+test=range_edges``           pass          pass         pass
 ==============================  ============  ===========  =========
 
 All eleven runs of the testbench and the five rate runs pass at 32 lanes in
 the simulator (commit 95efa8a), and directed, random, backpressure and
 workload in Verilator. At 32 lanes the issue stage takes 8 cycles for a tile
 where Q2 or Q3 splits, 7 where only Q0 or Q1 splits and 6 for a one-leaf
-tile, and back-to-back tiles start exactly 8 cycles apart.
+tile, and back-to-back tiles start exactly 8 cycles apart. The run
+``range_edges`` was added for the mutants (below) and checks content only.
+In the clean sign-off (zcmp32-signoff-2) the bench check passed (15 of 15
+items), and the 17 runs take 1.8 s together in Verilator.
 
 At 8 lanes (``make lanes8-check``) synthesis and the short runs pass, the
 rate runs at 24.00. The testbench's workload run fails there on
@@ -155,78 +170,208 @@ Flops behind clock gates (own check)   at least 90%  99.08%
 Scan shift, eight chains (own check)   pass          pass
 =====================================  ============  ============
 
-Run zcmp32-signoff-1 was ``signoff run signoff/zcmp32.toml`` on the layout
-of zcmp32-3, in a folder built from commit acbddc9 (not a fresh clone). It
-ended SIGNOFF FAIL with 26 checks passed and three failed:
+Timing by path class
+--------------------
 
-- ``power`` and ``ir`` stop before running: the derivative's locked limits
-  count ``fakeram7_64x256`` at 1.5 mW, and the derivative has no such macro
-  (its output buffer is four ``fakeregfile_128x64``). Both are pending in
-  ``signoff/pending``. The project's power check stands in for the power
-  ratios; no own check stands in for the drop, which is unchecked.
-- ``record``: ``runs/signoff.csv`` has no row for ``zcmp32``, since no clean
-  run has been recorded.
+Run zcmp32-views-1 (commit 81b3e96, on zcmp32-3's layout) wrote the
+derivative's views and ran the reports below. ``make path-classes`` times a
+layout at SS with the functional constraints
+and gives the worst setup path of each class, found from the hierarchy and
+the macro masters. The placed figures use the placement's parasitic
+estimate with ideal clocks, the routed ones the SS SPEF of the hand-off
+views with the clocks propagated. The 16-lane column is the 1.0 GHz grade's
+routed layout. Slack in ps at SS:
 
-Everything else passed: bench (all eleven runs and the five rate runs),
-coverage, mutants (three survivors, the bars met), gate-level simulation,
-equivalence, timing at SS, TT and FF in both modes, clocks (port skew
-48.5 ps against 50), electrical rules, DRC, LVS, routing and the goals
-(tile cycles and ``die_area_um2``).
+=============================  ============  ============  =============
+Path class                     zcmp32,       zcmp32,       16 lanes,
+                               placed        routed        routed
+=============================  ============  ============  =============
+Loop, checks to decision       +205.7        +218.4        +153.8
+Loop, decision to issue        +92.6         +60.0         +39.5
+Coefficient fan-out            +43.3         +24.8         +29.9
+Packer                         +87.8         +44.9         +30.9
+Record capture (D2)            +131.9        +138.6        none
+SRAMs, in and out              +134.6        +49.9         +46.0
+Ports                          +119.8        +70.3         +66.4
+Whole design                   +38.0         +14.1         +13.1
+=============================  ============  ============  =============
+
+The loop report (``make loop-report``, D4) gives the same two halves on the
+routed layout. The checks-to-decision half ends at the issue stage's
+``coefficient_enable_q`` of group 1 and the decision-to-issue half runs from
+``start_group_q`` to ``origin_sum_q`` of group 7, so taking the tile
+decision from the sequencer's event register in cycle 5 kept the 32-lane
+AND out of the loop. The worst SRAM path is the coefficient unit's write
+data into the node stack, the net that the record capture also loads. The
+worst path of the design, the lane's prediction into its plane check, is in
+no class. The coefficient fan-out is counted from the issue stage's group
+registers, which drive the lanes; the coefficient unit itself reaches the
+lanes only through the node records.
+
+Pins and hand-off views
+-----------------------
+
+The derivative's pins are still placed by side on every build, because
+reading them from a file gave the same floorplan DEF but another global
+placement, and its tree stage then missed the output buffer's clock lead
+(39.1 ps against 60). ``flow/pin_plan_zcmp32.txt`` is generated by
+``tools/pin_plan.py`` from zcmp32-3's floorplan, and the floorplan stage
+fails when a pin leaves it. It was seen to fail with ``clk`` moved by 8 nm,
+and the rebuild gave zcmp32-3's DEF again (b56156f2).
+
+``make views-zcmp32`` wrote the whole hand-off set, and ``make read-views
+READ_VIEW_GRADES=zcmp32`` read the abstract and the Liberty of both modes at
+SS, TT and FF into the small parent: 616 pins, with 8 scan-in setup and
+hold arcs and 16 scan-out arcs in shift mode.
+
+Drop at the bump positions
+--------------------------
+
+The sign-off's drop cannot run on the derivative (below), so ``make
+drop-check`` stands in. It runs the layout tool's static analysis at TT on
+the routed layout with the workload's activity, M8 and M9 at the kit's
+extraction values, and each rail fed only under the parent's bumps at each
+of the 16 positions of the array. On the 1.0 GHz grade it read 1.37% and
+1.41% at the committed feed points, where the sign-off read 1.47% and
+1.62%, so it reads 0.1 to 0.2 points low there, and it puts the worst point
+on another SRAM. Its figures for the derivative are estimates.
 
 =====================================  =============  =============
-zcmp32-signoff-1 (SRAMs estimated)     Target         Figure
+``make drop-check``, worst of 16       VDD            VSS
+(zcmp32-views-1 and zcmp32-signoff-2)
 =====================================  =============  =============
+``zcmp32`` (44.9 mW)                   1.53%          1.66%
+1.0 GHz grade (32.5 mW)                1.43%          1.41%
+=====================================  =============  =============
+
+The worst points of the derivative sit at the staging SRAMs' supply pins
+on the west edge. It was seen to fail with its limit set to 1.2%, with one
+bump a rail at a corner (4.01% and 3.44%) and with a position that has no
+feed point.
+
+Mutants
+-------
+
+The six survivors of the 32-lane draw and the reason why no test at the
+ports catches them are in the ZCMP mutant test record (32 lanes). The new
+run ``+test=range_edges`` puts the gradient limits of the record capture in
+every lane group. The gate check catches the two gate-enable survivors at
+32 lanes (``make GRADE=zcmp32 gate-check-mutants``), and the counter flag is
+the proved case of the 16-lane block.
+
+Sign-off
+--------
+
+Run zcmp32-signoff-2 is ``make signoff-zcmp32 SIGNOFF_ARGS=--record`` in a
+fresh clone of commit 2add504 with an empty build folder and an empty HOME.
+It rebuilt zcmp32-3's layout byte for byte (DEF b56156f2) and ended:
+
+::
+
+   OPEN  power        0 of 1 items passed, 1723 s
+   OPEN  ir           0 of 1 items passed, 1723 s
+   PASS  clocks       16 of 16 items passed, 1728 s
+   PASS  mutants      2 of 2 items passed, 1754 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN zcmp32 (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check of the derivative passed after it: the floorplan rules,
+Vt share, gated flops, scan trace and shift, power ratios, the parent's
+reading of the views, ``lanes8-check``, ``drop-check`` and
+``lanes16-equiv``. The run wrote the derivative's 18 figures to
+``runs/signoff.csv``.
+
+``power`` and ``ir`` stop before they run, with "power.macro_mw:
+fakeram7_64x256 must be a macro of the layout, with a power above zero".
+The derivative's locked limits count that macro at 1.5 mW, and the
+derivative has none, since its output buffer is four ``fakeregfile_128x64``.
+Both are pending in ``signoff/pending``, with the project's power check and
+drop check standing in. The verdict is therefore SIGNOFF OPEN, and
+``zcmp32`` is not signed off.
+
+Run zcmp32-release-1, ``signoff run signoff/zcmp32.toml --release`` on the
+same layout and record, ended SIGNOFF FAIL with 27 checks passed, the
+record compared (20 of 20 items) and the mutant bars met by the testbench
+alone. It failed on ``power`` and ``ir`` for the same reason, since a
+release run allows nothing open:
+
+::
+
+   SIGNOFF FAIL zcmp32 (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  =============  =================
+zcmp32-signoff-2 (SRAMs estimated)     Target         Figure
+=====================================  =============  =================
 Setup at SS, func and shift            at least 0     +19.9 ps
 Hold at FF, func and shift             at least 0     +8.0 ps
 Port register skew about the mean      within 50 ps   48.5 ps
 Logic cells, placed cells              124,000        51,863, 59,883
-Die                                    27,046 um2     27,046 um2
-=====================================  =============  =============
+Die                                    27,046 um2     27,045.9 um2
+Worst, split, ingest tile cycles       at most 8      7.97, 8.00, 7.99
+Mutants, all and control               26/30, 14/20   26/30, 18/20
+Line and branch coverage               90%            100%, 99.5%
+DRC, LVS, routing                      clean          clean
+Power, drop                            sign-off       open (pending)
+=====================================  =============  =================
 
-The project's power check on the routed netlist at TT (``make GRADE=zcmp32
-check-power``) gave idle 3.14% and quarter load 28.96% of full load, with
-the scene's tile interval T = 7.86 cycles.
+The 16-lane grades were signed off again from fresh clones of commit
+b59f9ad, whose 16-lane layouts are those of release 1.3 (DEF 702eacc6 and
+30e99746). Run signoff-13 (``make signoff``) gave SIGNOFF PASS with 29
+checks and the record compared, and run signoff-fast-2 (``make
+signoff-fast``) SIGNOFF PASS with 30 checks and the record compared. Every
+own check passed in both, with the figures of release 1.3.
+
+Against the 16-lane block
+-------------------------
+
+The power figures come from the project's power check at TT on each routed
+netlist (Liberty power for the SRAMs, an estimate), because the sign-off's
+power does not run on the derivative. Energy per tile is the full-load power
+times the workload's tile interval (10.97 cycles at 16 lanes, 7.86 at 32).
 
 =====================================  ================  ================
-Against the 16-lane block              1.0 GHz grade     ``zcmp32``
+Item                                   1.0 GHz grade     ``zcmp32``
+                                       (signoff-13)      (zcmp32-signoff-2)
 =====================================  ================  ================
-Cells (logic, sign-off)                36,432            51,863
+Logic cells, placed cells              36,432, 42,119    51,863, 59,883
 Macros                                 7                 10
 Die                                    22,258 um2        27,046 um2
-Utilization                            51.6%             51.8%
-Setup at SS / hold at FF               +25.3 / +4.4 ps   +19.9 / +8.0 ps
-SLVT share                             7.2%              8.39%
-Std-cell power, workload (TT)          13.68 mW          21.33 mW
-Clock / sequential / combinational     3.23 mW / - / -   4.54 / 8.40 /
-                                                         8.39 mW
-SRAM power, workload (estimate)        about 27 mW       22.2 mW
-Idle / quarter of full load            4.2% / 38.6%      3.14% / 28.96%
-Drop                                   1.47% / 1.62%     not run
+Utilization (floorplan check)          51.6%             51.8%
+Setup at SS, func / shift              +25.3 / +5156 ps  +19.9 / +5188 ps
+Hold at FF, func / shift               +4.4 / +4.4 ps    +8.0 / +8.0 ps
+SLVT share (own check)                 7.17%             8.39%
+Std cells at full load (own check)     13.68 mW          21.33 mW
+Clock / sequential / combinational     3.23 / 5.93 /     4.54 / 8.40 /
+                                       4.52 mW           8.39 mW
+SRAMs at full load (estimate)          18.08 mW          22.21 mW
+Energy per tile at full load           349 pJ            342 pJ
+Idle / quarter of full load            4.20% / 38.61%    3.14% / 28.96%
+Drop, worst of 16 positions            1.47% / 1.62%     1.53% / 1.66%
+                                       (sign-off)        (own check)
 Worst tile cycles, ns a worst tile     11.97, 11.97 ns   7.97, 7.97 ns
 =====================================  ================  ================
 
-Energy per tile at full load was not worked out for this record, and the
-16-lane sequential and combinational split is not in its run records.
-
+The sign-off's own power figure for the 1.0 GHz grade is 41.3 mW, which
+adds the limits' 1.5 mW to each SRAM's Liberty power. The derivative takes
+a worst tile in two thirds of the time for about the same energy a tile.
 
 What is open
 ------------
 
-- Sign-off of ``zcmp32``: power and drop pending on the locked limits, no
-  clean ``make signoff-zcmp32`` in a fresh clone, and no ``--record`` or
-  ``--release`` run.
-- The hand-off views of ``zcmp32`` and their reading by the small parent.
-  Its pins are placed by side on every build and have no committed plan.
-- The loop report at 32 lanes (D4) and the placed timing by path class (loop
-  halves, coefficient fan-out, packer, record capture, SRAMs, ports). Only
-  the worst slacks of the router and sign-off are recorded, which cover
-  every path.
-- The drop at the 16 bump positions.
-- Utilization at 51.8% rather than 54%, after the core for 54% stopped the
-  clock tree stage.
-- Mutant survivors at 32 lanes: the record capture's ``half_available``
-  term, ``pipe_active`` in the output gate enable, and the metadata FIFO's
-  reset in the packer's step enable.
+- ``zcmp32`` is not signed off: the sign-off's ``power`` and ``ir`` stop on
+  the locked limits' ``fakeram7_64x256``, so its verdict is SIGNOFF OPEN and
+  ``--release`` cannot pass. Its drop figures come from our own check, which
+  reads 0.1 to 0.2 points under the sign-off on the 16-lane block.
+- Six mutants of the 32-lane draw survive, none of them caught at the
+  ports. The reasons rest on simulation and probes whose wrappers are not in
+  the repository, and mutant 109 has no failing check of any kind.
+- Utilization is 51.8%, within 54% +- 4 but not at the plan's 54%: the core
+  for 54% stopped the clock tree stage on a staging macro's clock lead (run
+  zcmp32-2), and the two loosenings tried there were dropped.
+- Port register skew is 48.5 ps against the bar of 50, so 1.5 ps of margin.
+- The derivative's pins are placed by the flow's pin placer and held to a
+  committed plan; reading the plan in place of the placer changes the
+  global placement and stops the tree stage.
 - At 8 lanes the testbench's workload run fails on its fixed ingest goal.
 - At 32 lanes the testbench's backpressure run passes because the output
   buffer keeps 64 of its 128 rows; with all 128 it would fail the bench's

@@ -151,7 +151,7 @@ because the derivative's locked limits count `fakeram7_64x256`, which the
 derivative does not have (its output buffer is four `fakeregfile_128x64`).
 Both are listed in `signoff/pending`, and the project's power and drop
 checks stand in. `zcmp32` is therefore **not signed off**, and
-`--release` cannot pass while they are open (run zcmp32-release-1). SRAM
+`--release` fails on them (run zcmp32-release-1: SIGNOFF FAIL, 27 passed, record compared). SRAM
 figures are estimates.
 
 | Target of `zcmp32` | Limit | zcmp32-signoff-2 (commit 2add504) |
