@@ -937,20 +937,27 @@ to fill to 53.3%. The die is a few microns larger on each side, as for
 Final outline of ``zcmp32``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The outline of ``zcmp32`` is fixed at RTL freeze from its first routed area,
-in the way the 16-lane outline was, and the die area then joins the
-derivative's limits. Until then every entry below is open.
+The outline of ``zcmp32`` was fixed at RTL freeze from its first routed
+area, in the way the 16-lane outline was, and its die area is the goal on
+``die_area_um2`` in ``signoff/zcmp32.toml``. The first outline routed at
+49.9%, under the target of 54% +- 4. A core sized for 54% stopped the clock
+tree stage, because no tree level brought the third staging macro's clocks
+far enough ahead of the register mean (ZCMP release 1.4 run record), so the
+core is sized for 52% of the first routed area: 10,067 um2 of cells and taps
+and 2,879 um2 of macros need about 24,900 um2 beside the keep-out. The core
+keeps the 3:2 shape on the row and site grid, with the keep-out at one fifth
+of its height and 2.16 um from core to die on every side.
 
-=========================  ===================
+=========================  ==========================================
 Item                       Value
-=========================  ===================
-Core (rows x sites)        fixed at RTL freeze
-Core (um)                  fixed at RTL freeze
-Die (um)                   fixed at RTL freeze
-Keep-out side (um)         fixed at RTL freeze
-Die area limit (um2)       fixed at RTL freeze
-Utilization at freeze      fixed at RTL freeze
-=========================  ===================
+=========================  ==========================================
+Core (rows x sites)        484 x 3630
+Core (um)                  196.02 x 130.68
+Die (um)                   200.34 x 135.00
+Keep-out side (um)         27.00 at the north-east corner
+Die area limit (um2)       27,046
+Utilization at freeze      51.8% (run zcmp32-3, floorplan check)
+=========================  ==========================================
 
 Spare cells
 ~~~~~~~~~~~
