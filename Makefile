@@ -430,3 +430,4 @@ include tools/equiv.mk
 include tools/paths.mk
 include tools/drop.mk
 include tools/lanes16_equiv.mk
+include tools/mutant_lockstep.mk

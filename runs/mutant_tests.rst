@@ -274,16 +274,31 @@ What we ran
 ~~~~~~~~~~~
 
 All runs are at 32 lanes in Verilator unless the table says otherwise. The
-lockstep wrapper and the probes lived in our build folder and are not part
-of the repository.
+probes lived in our build folder and are still not part of the repository.
 
-- Lockstep. A wrapper named ``zcmp`` holds the RTL and the sign-off's
-  mutated netlist side by side and compares every output bit at every
-  falling ``clk`` edge. The testbench sees the RTL's outputs. We ran all 17
-  runs (11 of ``zcmp_tb``, 6 of ``zcmp_rate_tb``) from a start of all zeros,
-  and again from all ones. From all ones the metadata word is left out
-  while both copies hold ``tvalid`` low, because the SRAM model's read data
-  differ between the copies until the first read.
+- Lockstep, ``make GRADE=zcmp32 mutant-lockstep``. The wrapper
+  ``tb/zcmp_lockstep.sv`` takes the place of ``zcmp``, holds the RTL and a
+  mutated copy of it side by side and compares every output bit at every
+  falling ``clk`` edge. The testbench sees the RTL's outputs. Each mutant is
+  written into the copy by one ``sed`` in ``tools/mutant_lockstep.mk``,
+  which must change exactly one line and quotes the sign-off's text for the
+  mutant. Mutant 29 sits in a function that every group calls twice and
+  mutant 30 in a loop, so their edits act only at group 6's second call and
+  at the term of set 1, row 1 in half 0, where the sign-off's netlist has
+  them. The control is the draw's mutant 104 (the packer's residual gate
+  enable, caught at ``test=directed``), because mutant 0 sits in one lane of
+  a module that has no lane index and cannot be written by one ``sed``.
+  All 17 runs (11 of ``zcmp_tb``, 6 of ``zcmp_rate_tb``) are made from a
+  start of all zeros and again from all ones, with every output bit
+  compared. The target took 11 and 13 minutes in two runs on 4 threads,
+  most of it in the 16 builds. A probe showed each edit live, in that the
+  mutated signal differs from the RTL's in some run (mutant 29 in
+  ``range_edges`` alone).
+- The earlier lockstep, made by hand in our build folder, compared the RTL
+  with the sign-off's mutated netlist and gave the same verdicts (mutant 0
+  mismatched in 14 of 17 runs). From all ones it left out the metadata
+  word while both copies held ``tvalid`` low, because the SRAM model's read
+  data differed between netlist and RTL until the first read.
 - Probes. A wrapper around each testbench counts, by hierarchical
   reference, the cycles in which each mutant changes its own signal, and
   the decisions in which availability alone kept a node from being a plane.
@@ -299,7 +314,8 @@ Check                                                    Result
 =======================================================  ==============================================
 Lockstep, no mutant, 17 runs from zeros and from ones    0 mismatching samples
 Lockstep, mutants 11, 23, 29, 30, 97 and 109             0 mismatching samples in every run
-Lockstep, mutant 0 (caught by the draw)                  mismatches in 14 of 17 runs
+Lockstep, control (mutant 104)                           mismatches in 9 of 17 runs from zeros and
+                                                         11 of 17 from ones
 Probe, mutant 30 active (quadrant checked unavailable)   1,689 decisions, none decided by availability
 Probe, mutant 29 active (difference in the band)         12 operands, all in ``range_edges``, and
                                                          no 2x2 decision of 3,642 unavailable ones was
@@ -367,9 +383,10 @@ Open points
   proof. That the coefficient unit writes an out-of-range gradient modulo
   2^24 follows from its design and shows only indirectly, in that no
   unavailable quadrant of the 17 runs had all its plane flags high.
-- The lockstep wrapper and the probes are not in the repository, so their
-  counts cannot be repeated from a checkout.
-- ``make gate-check-mutants`` leaves out the lane define and runs at 16
-  lanes. Our 32-lane gate runs were made by hand.
+- The probes are not in the repository, so their counts cannot be repeated
+  from a checkout. The lockstep can be, with ``make GRADE=zcmp32
+  mutant-lockstep``.
+- Where mutants 29 and 30 act (which call, which term) was read by hand
+  from the sign-off's netlist, whose internal names are lost.
 - The gate check does not watch the packer's step gate, so mutant 109 has
   no failing check of any kind. Its reason rests on the probe counts.

@@ -257,7 +257,10 @@ ports catches them are in the ZCMP mutant test record (32 lanes). The new
 run ``+test=range_edges`` puts the gradient limits of the record capture in
 every lane group. The gate check catches the two gate-enable survivors at
 32 lanes (``make GRADE=zcmp32 gate-check-mutants``), and the counter flag is
-the proved case of the 16-lane block.
+the proved case of the 16-lane block. ``make GRADE=zcmp32 mutant-lockstep``
+runs each survivor in lockstep with the RTL under all 17 testbench runs,
+from all zeros and from all ones: none gave a mismatching output sample,
+and the control mutant did (run mutant-lockstep-1).
 
 Sign-off
 --------
@@ -363,8 +366,10 @@ What is open
   ``--release`` cannot pass. Its drop figures come from our own check, which
   reads 0.1 to 0.2 points under the sign-off on the 16-lane block.
 - Six mutants of the 32-lane draw survive, none of them caught at the
-  ports. The reasons rest on simulation and probes whose wrappers are not in
-  the repository, and mutant 109 has no failing check of any kind.
+  ports. ``make GRADE=zcmp32 mutant-lockstep`` shows that none changes an
+  output in any testbench run, but the probes that show each condition
+  reached are not in the repository, and mutant 109 has no failing check of
+  any kind.
 - Utilization is 51.8%, within 54% +- 4 but not at the plan's 54%: the core
   for 54% stopped the clock tree stage on a staging macro's clock lead (run
   zcmp32-2), and the two loosenings tried there were dropped.

@@ -315,6 +315,7 @@ derivative into `build/zcmp32/`.
 | `make signoff-zcmp32`, `make views-zcmp32` | the sign-off, own checks and hand-off views of the 32-lane derivative in `build/zcmp32/` |
 | `make path-classes` | the worst setup path of each path class at SS, placed and routed |
 | `make drop-check` | the own static drop at the 16 bump positions, which stands in for the derivative's sign-off drop |
+| `make GRADE=zcmp32 mutant-lockstep` | the six surviving mutants of the 32-lane draw in lockstep with the RTL under every testbench run, where no output may differ, and a control mutant, where some must |
 | `make lanes16-equiv`, `make lanes16-equiv-mutants` | the proof that the 16-lane RTL equals release 1.3's, and three altered copies that must fail it |
 
 The project needs the sign-off command `signoff` and the installed tools; the
