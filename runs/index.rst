@@ -452,8 +452,8 @@ the figure.
      - 0
      - 59,883 cells, 51.8%
    * - `mutant-lockstep-1 <mutant_tests.rst>`_
-     - 86cb6a3 with the lockstep files
-     - make GRADE=zcmp32 mutant-lockstep: the six 32-lane survivors give no mismatching output sample in 34 runs each, the control mismatches
+     - 3d59230
+     - make GRADE=zcmp32 mutant-lockstep in the working tree: the six 32-lane survivors give no mismatching output sample in 34 runs each, the control mismatches
      - -
      - -
      - -
