@@ -147,7 +147,7 @@ VIEW_FILES   := $(VIEWS_DIR)/zcmp.gds $(VIEWS_DIR)/zcmp.lef \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/zcmp_$(corner).lib $(VIEWS_DIR)/zcmp_shift_$(corner).lib \
                                                  $(VIEWS_DIR)/zcmp_$(corner).spef)
 
-.PHONY: view-power check-handoff-sdc read-views
+.PHONY: view-power check-handoff-sdc read-views view-corners-bad
 views: $(VIEW_FILES) view-power
 
 $(VIEWS_DIR)/zcmp.gds: $(GDS)
@@ -240,9 +240,11 @@ read-views: scripts/read_views.tcl tests/cases/parent_top.v flow/settings.tcl
 	  $(MAKE) --no-print-directory GRADE=$$grade BUILD=$$(dirname $$views) \
 	    $$views/zcmp.lef $(foreach corner,$(VIEW_CORNERS),$$views/zcmp_$(corner).lib $$views/zcmp_shift_$(corner).lib) \
 	    || { echo "READ VIEWS FAILED: the $$grade grade's views do not build"; exit 1; }; \
+	  python3 tools/view_corners.py $$views | tail -1 \
+	    || { echo "READ VIEWS FAILED: the $$grade grade's views are not ordered by corner"; exit 1; }; \
 	  for mode in $(VIEW_MODES); do \
 	    run=$(PARENT_CHECK_DIR)/parent_$${grade}_$$mode; \
-	    env -u ZCMP_CLK_PERIOD ZCMP_GRADE=$$grade ZCMP_VIEWS=$$views ZCMP_READ=parent ZCMP_MODE=$$mode ZCMP_REPORT=$$run.rpt \
+	    env -u ZCMP_CLK_PERIOD -u ZCMP_LANES ZCMP_GRADE=$$grade ZCMP_VIEWS=$$views ZCMP_READ=parent ZCMP_MODE=$$mode ZCMP_REPORT=$$run.rpt \
 	      $(call pnr_command,scripts/read_views.tcl) > $$run.log 2>&1 \
 	      || { grep -E -A 10 "READ VIEWS FAILED|ERROR|Error" $$run.log | head -20; \
 	           echo "READ VIEWS FAILED: the parent does not read the $$grade grade's $$mode views, see $$run.log"; exit 1; }; \
@@ -253,6 +255,18 @@ read-views: scripts/read_views.tcl tests/cases/parent_top.v flow/settings.tcl
 	  done; \
 	done
 	@echo "READ VIEWS PASSED: the parent reads the abstract and the $(VIEW_MODES) Liberty at $(VIEW_CORNERS) of grades $(READ_VIEW_GRADES)"
+
+# A view of each mode written with the slow corner's delays at FF, as a session with several
+# corners loaded can write it, must fail the corner order that read-views holds.
+VIEW_CORNERS_BAD_DIR := $(BUILD)/checks/view_corners_bad
+view-corners-bad: $(foreach mode,zcmp zcmp_shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).lib))
+	@rm -rf $(VIEW_CORNERS_BAD_DIR)
+	@mkdir -p $(VIEW_CORNERS_BAD_DIR)
+	cp $^ $(VIEW_CORNERS_BAD_DIR)/
+	cp $(VIEWS_DIR)/zcmp_SS.lib $(VIEW_CORNERS_BAD_DIR)/zcmp_FF.lib
+	@if python3 tools/view_corners.py $(VIEW_CORNERS_BAD_DIR); then \
+	  echo "VIEW CORNERS BAD INPUT PASSED, so the check is broken"; exit 1; fi
+	@echo "VIEW CORNERS BAD INPUT FAILED as it must"
 
 # CI FLOW
 # Synthesis through the stitched first placement, then equivalence of its netlist.
@@ -431,3 +445,5 @@ include tools/paths.mk
 include tools/drop.mk
 include tools/lanes16_equiv.mk
 include tools/mutant_lockstep.mk
+include tools/packer_gate.mk
+include tools/mutant_probes.mk

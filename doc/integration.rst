@@ -287,6 +287,24 @@ the AXI4-Lite inputs that the logic does not use or its constant response
 bits. Arcs that pass an SRAM rest on its typical-only view with a 10% derate
 at every corner, so they are estimates.
 
+Each corner's Liberty is written in a session with only that corner's
+libraries loaded, and from the hand-off SDC without ``set_driving_cell``.
+With several corners loaded, a timing model can take the slow corner's
+clock-to-output at FF and hide hold misses in the parent, and a driving
+cell on the clock port is counted into every arc. ``make read-views`` fails
+unless every delay arc of each mode falls from SS to TT to FF, and ``make
+view-corners-bad`` shows it failing on a set whose FF view is the SS one.
+
+The views time only the block's pins. Hold is closed with little margin at
+FF. The worst hold slack is +4.4 ps in the 1.0 GHz grade (at ``scan_in[2]``),
++4.1 ps in the 1.1 GHz grade (at ``m_axis_data_tready``) and +8.0 ps in
+``zcmp32``, and the worst between the block's own registers is +7.5 ps in
+the 1.0 GHz grade (runs signoff-13, signoff-fast-2 and zcmp32-signoff-2).
+That margin was found with the block's own clock driver and slew at
+``clk``, which the views do not carry into the block, so the parent should
+also time the block flat, from ``zcmp.v`` and the SPEF of each corner,
+before its own sign-off.
+
 ``make read-views`` links the small parent ``tests/cases/parent_top.v``
 against the LEF and the Liberty of each mode at SS, TT and FF in the place and route tool. In
 shift it holds ``scan_en`` and ``test_mode`` at 1 on the block's pins and

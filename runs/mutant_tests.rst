@@ -273,8 +273,7 @@ proofs of the previous section hold unchanged. We ran them again.
 What we ran
 ~~~~~~~~~~~
 
-All runs are at 32 lanes in Verilator unless the table says otherwise. The
-probes lived in our build folder and are still not part of the repository.
+All runs are at 32 lanes in Verilator unless the table says otherwise.
 
 - Lockstep, ``make GRADE=zcmp32 mutant-lockstep``. The wrapper
   ``tb/zcmp_lockstep.sv`` takes the place of ``zcmp``, holds the RTL and a
@@ -299,9 +298,20 @@ probes lived in our build folder and are still not part of the repository.
   mismatched in 14 of 17 runs). From all ones it left out the metadata
   word while both copies held ``tvalid`` low, because the SRAM model's read
   data differed between netlist and RTL until the first read.
-- Probes. A wrapper around each testbench counts, by hierarchical
-  reference, the cycles in which each mutant changes its own signal, and
-  the decisions in which availability alone kept a node from being a plane.
+- Probes, ``make GRADE=zcmp32 mutant-probes``. ``tb/zcmp_mutant_probes.sv``
+  is bound into ``zcmp`` under both testbenches and samples at every falling
+  ``clk`` edge, by hierarchical reference. For each survivor it counts the
+  cycles in which the mutant would act on the RTL, and the cases that would
+  carry it to an output: a quadrant or 2x2 node split by availability alone,
+  a word or metadata write with the output gate shut, and ``word_ready`` low
+  outside reset with a step in the shift stage. The 17 runs are made from
+  all zeros and from all ones. Each run must end in ``BENCH PASS`` with
+  every count read, each survivor must act from each start, and no such case
+  may occur. ``make GRADE=zcmp32 mutant-probes-bad`` takes each survivor's
+  edit from ``tools/mutant_lockstep.mk``, which must take its count to 0,
+  four edits that break a reason, which must raise the count that should
+  stay at 0, and the counts with one line dropped or damaged. All 13 fail
+  where expected.
 - The gate check, ``tb/zcmp_gate_check_tb.sv``, in poppy with
   ``ZCMP_LANES=32``, on the RTL and with each of the two ``sed`` edits of
   the gate check section, which are mutants 97 and 23.
@@ -316,15 +326,18 @@ Lockstep, no mutant, 17 runs from zeros and from ones    0 mismatching samples
 Lockstep, mutants 11, 23, 29, 30, 97 and 109             0 mismatching samples in every run
 Lockstep, control (mutant 104)                           mismatches in 9 of 17 runs from zeros and
                                                          11 of 17 from ones
-Probe, mutant 30 active (quadrant checked unavailable)   1,689 decisions, none decided by availability
-Probe, mutant 29 active (difference in the band)         12 operands, all in ``range_edges``, and
+Probe, mutant 30 active (west quadrant unavailable)      900 decisions (1,689 in both halves), none
+                                                         decided by availability
+Probe, mutant 29 active (y difference in the band)       6 operands, all in ``range_edges``, and
                                                          no 2x2 decision of 3,642 unavailable ones was
                                                          decided by availability
-Probe, mutant 23 active (reset with stale ``slot_q``)    6 resets (``core_reset`` 4,
-                                                         ``resets_together`` 2)
-Probe, mutant 97 active (output gate shut)               20,098 cycles
-Probe, mutant 109 active (step gate shut)                54,097 cycles. ``word_ready`` low outside
+Probe, mutant 23 active (reset with stale ``slot_q``)    3 resets (``core_reset`` 2,
+                                                         ``resets_together`` 1)
+Probe, mutant 97 active (output gate shut)               20,149 cycles from zeros, 20,098 from ones,
+                                                         none with a word or metadata write
+Probe, mutant 109 active (step shut, unit gate open)     6,683 cycles. ``word_ready`` low outside
                                                          reset 58 cycles, never with a step held
+Probes, bad inputs                                       all 13 fail where expected
 Gate check, RTL                                          pass, 31 of 31 reset edges at all 12 gates
 Gate check, mutant 97                                    fail at ``u_back.u_output_gate``, 512 of 512
                                                          idle edges
@@ -334,12 +347,73 @@ Counter proofs                                           both proofs and covers 
 ``range_edges``, mutants 29 and 30                       pass, so both survive
 =======================================================  ==============================================
 
+The probe rows are from ``make GRADE=zcmp32 mutant-probes``, which took
+66 s from an empty build folder, and ``mutant-probes-bad`` took a further
+11 minutes for its 18 builds. Every count is the same from zeros and from
+ones, except that from zeros the output gate is also shut in the first
+three cycles of each run. Four rows differ from the first probes, which
+counted more than the mutants change:
+
+- Mutant 30 holds the availability of the west half alone, so only west
+  quadrants count. The first probe counted both halves (1,689).
+- Mutant 29 forces bit 19 of the y difference alone, and only where the x
+  difference fits. The first probe also counted x differences in the band
+  (12 operands).
+- The first probe counted each reset with a stale slot twice, in its first
+  cycle, when both gates are shut, and again in the second, when only the
+  mutant's stays shut (6 resets).
+- Mutant 109 adds step loads only where the packer's unit gate is open. The
+  first probe counted every cycle with the step gate shut (54,097).
+
+A held step now means a valid shift stage, whose registers the step gate
+loads, where the first probe took any of three stages in any cycle. Both
+give no such cycle.
+
 The gate check is our own and reads internal clocks, which the sign-off's
 benches may not do, so 23 and 97 stay survivors of the draw. ``make
 GRADE=zcmp32 gate-check-mutants`` now passes the lane define to the
 simulator and repeats both gate mutants at 32 lanes, each caught at its
-gate. No check of ours catches mutant 109, whose reason rests on the probe
-counts alone.
+gate.
+
+Mutant 109 is caught by the packer gate check (``tb/zcmp_packer_gate_tb.sv``,
+``make packer-gate-check``). It takes the gate check's windows and watches
+the packer's gates below its unit gate, which the gate check does not. The
+idle and reset windows cannot show this mutant, because the unit gate is
+shut while idle and open in reset. Under load the bench therefore holds each
+gate to a count that follows from its enable. The step and low gates must
+pass one edge a step, and the accumulator gate gives the step count. With
+the step gate always open, ``make GRADE=zcmp32 packer-gate-check-mutants``
+fails on that gate alone::
+
+   packer gate u_back.u_packer.u_step_gate load 161 (rule 100, one a step), idle 0 of 512, reset 31 of 31, unknown 0, FAIL
+   PACKER GATE CHECK FAIL: u_back.u_packer.u_step_gate
+
+The RTL passes at 8, 16 and 32 lanes in the simulator and in Verilator, and
+so do ``synth.v`` and ``12_eco.v`` of both 16-lane grades and of the
+derivative in the simulator. The mutant is caught at all three lane counts.
+The RTL and mutant targets took 15 to 17 s a lane count, most of it in the
+Verilator build, and the netlist target 8 s a grade with the cell models.
+Like 23 and 97, mutant 109 stays a survivor of the draw, because the
+sign-off's benches see only the ports.
+
+===============================  ===============  ===========  ===========  ========
+Gate (``u_back.u_packer.``)      Load rule        8 lanes      16 lanes     32 lanes
+===============================  ===============  ===========  ===========  ========
+``u_tile_gate``                  one a tile       24           24           24
+``u_pixel_gate``                 steps to unit    133          114          104
+``u_residual_gate``              1 to unit        60           39           33
+``u_step_gate``                  one a step       103          103          100
+``u_low_gate``                   one a step       103          103          100
+``u_high_gate``                  1 to data beats  48           48           48
+``g_slot_gate[0..3]``            1 to unit        4, 1, 3, 4   4, 1, 3, 4   none
+``g_hold.u_take_gate``           tiles to unit    none         none         40
+===============================  ===============  ===========  ===========  ========
+
+An upper bound of "unit" means fewer edges than the unit gate passed under
+load (217, 194 and 161), and there were 68 data beats. Every gate passed 31
+of 31 reset edges and no idle edge. To see the netlist probes fail, we tied
+the step gate's ``ENA`` to 1 in a copy of the derivative's ``12_eco.v``, and
+the bench failed at that gate alone with 161 edges under load.
 
 The run ``range_edges``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,10 +457,11 @@ Open points
   proof. That the coefficient unit writes an out-of-range gradient modulo
   2^24 follows from its design and shows only indirectly, in that no
   unavailable quadrant of the 17 runs had all its plane flags high.
-- The probes are not in the repository, so their counts cannot be repeated
-  from a checkout. The lockstep can be, with ``make GRADE=zcmp32
-  mutant-lockstep``.
+- The probes show that no case that would carry 97 or 109 to an output
+  occurs in the 17 runs, not that none can occur.
 - Where mutants 29 and 30 act (which call, which term) was read by hand
   from the sign-off's netlist, whose internal names are lost.
-- The gate check does not watch the packer's step gate, so mutant 109 has
-  no failing check of any kind. Its reason rests on the probe counts.
+- The packer gate check holds the residual and slot gates only below the
+  unit gate, and the high gate only to the data beats, so one of them that
+  opens too often under load but stays within that bound is not caught. Its
+  counts come from the 24 scene tiles at full rate, without backpressure.

@@ -224,6 +224,23 @@ READ_VIEW_GRADES=zcmp32`` read the abstract and the Liberty of both modes at
 SS, TT and FF into the small parent: 616 pins, with 8 scan-in setup and
 hold arcs and 16 scan-out arcs in shift mode.
 
+Each corner's Liberty is written in a layout tool session with only that
+corner loaded, so that the FF view cannot take the slow corner's
+clock-to-output. ``make read-views`` now also holds every grade's views to
+that order with ``tools/view_corners.py``: each of the 1,356 delay arcs of
+each mode must fall from SS to TT to FF. All three grades pass, with FF at
+0.46 to 0.57 of SS (run views-corners-1), and ``make view-corners-bad``
+fails with all 1,356 arcs out of order when the FF view is a copy of the SS
+one. A session with SS and FF loaded and ``write_timing_model -corner FF``
+gave the right FF delays here, and without ``-corner`` the tool refuses to
+choose, so the check guards the flow rather than a fault that we have seen.
+
+The checkout of this work was laid anew, so every
+source file had a new date and make rebuilt both 16-lane grades from
+synthesis for their views. Both came out byte for byte as release 1.3's
+(DEFs 702eacc6 and 30e99746), and the derivative's views were current
+(run views-corners-1).
+
 Drop at the bump positions
 --------------------------
 
@@ -261,6 +278,21 @@ the proved case of the 16-lane block. ``make GRADE=zcmp32 mutant-lockstep``
 runs each survivor in lockstep with the RTL under all 17 testbench runs,
 from all zeros and from all ones: none gave a mismatching output sample,
 and the control mutant did (run mutant-lockstep-1).
+
+Two own checks followed (runs mutant-probes-1 and packer-gate-1):
+
+- ``make GRADE=zcmp32 mutant-probes`` counts, under the same 34 runs, the
+  cycles in which each survivor acts on the RTL and the cases that would
+  carry one to an output. Every survivor acts and no such case occurs. Its
+  bad-input target fails on all 13 of its edits and damaged logs. Four
+  counts of the first, unrecorded probes were too high and are corrected
+  in the mutant test record.
+- The packer gate check (``make packer-gate-check``) holds the packer's
+  gates below its unit gate to edge counts that follow from their enables.
+  It passes on the RTL at 8, 16 and 32 lanes and on the synthesized and
+  routed netlists of all three builds, and fails on mutant 109 at the step
+  gate alone. It is part of ``make own-checks``, and CI runs it with the
+  mutant at 16 and 32 lanes.
 
 Sign-off
 --------
@@ -301,6 +333,10 @@ release run allows nothing open:
 ::
 
    SIGNOFF FAIL zcmp32 (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A later ``signoff run signoff/zcmp32.toml --only power`` with the same
+sign-off version (1.6d) on the same layout stopped in the same way (run
+zcmp32-power-2).
 
 =====================================  =============  =================
 zcmp32-signoff-2 (SRAMs estimated)     Target         Figure
@@ -367,9 +403,10 @@ What is open
   reads 0.1 to 0.2 points under the sign-off on the 16-lane block.
 - Six mutants of the 32-lane draw survive, none of them caught at the
   ports. ``make GRADE=zcmp32 mutant-lockstep`` shows that none changes an
-  output in any testbench run, but the probes that show each condition
-  reached are not in the repository, and mutant 109 has no failing check of
-  any kind.
+  output in any testbench run, and ``mutant-probes`` that each is reached.
+  Own checks that read internal clocks catch three of them (23, 97, 109),
+  and the counter flag (11) is proved. The reasons for 29 and 30 rest on
+  simulation, not a proof.
 - Utilization is 51.8%, within 54% +- 4 but not at the plan's 54%: the core
   for 54% stopped the clock tree stage on a staging macro's clock lead (run
   zcmp32-2), and the two loosenings tried there were dropped.

@@ -127,7 +127,7 @@ check-power: power-runs $(POWER_SPEF) scripts/power_ratio.tcl
 # Every check runs even after one has failed, so that one pass shows every miss.
 own-checks:
 	@failed=""; \
-	for check in check-vt check-gating check-scan check-power gate-check-netlists; do \
+	for check in check-vt check-gating check-scan check-power gate-check-netlists packer-gate-check-netlists; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -191,8 +191,10 @@ What is open for release 1.4:
   check's, which read 0.1 to 0.2 points under the sign-off on the 16-lane
   block.
 - Six mutants survive the sign-off's draw at 32 lanes. None is caught at
-  the ports, and `runs/mutant_tests.rst` gives each reason; the gate check
-  catches the two gate-enable ones, and nothing of ours catches mutant 109.
+  the ports, and `runs/mutant_tests.rst` gives each reason. The gate check
+  catches the two gate-enable ones and the packer gate check mutant 109,
+  the counter flag is proved, and the reasons for the two range-check
+  mutants rest on simulation (lockstep and probes), not a proof.
 - Utilization is 51.8%, inside 54% +- 4 but not at 54%: the core for 54%
   stopped the clock tree stage on a staging macro's clock lead (run
   zcmp32-2).
@@ -291,14 +293,14 @@ derivative into `build/zcmp32/`.
 | `make gds views` | the base's GDS and hand-off views in `build/views/` |
 | `make metal-eco` | for a patch in `eco/`: the patched RTL copy, its synthesis, the patch on spare gates and the metal ECO stage, ending at `build/eco/pnr/13_metal_eco.odb` (release 1.2 has no patch) |
 | `make eco-views`, `make signoff-eco` | the hand-off views and the sign-off of such a metal ECO |
-| `make read-views` | the small parent netlist linked with the abstract and the Liberty of each mode at SS, TT and FF, for both grades |
+| `make read-views` | the small parent netlist linked with the abstract and the Liberty of each mode at SS, TT and FF, for both grades, with every delay arc falling from SS to TT to FF |
 | `make diagnosis`, `make clock-power` | hold cells by class, setup paths, cells by Vt and origin, the clock trees, and the clock network's power by part |
 | `make pin-plan` | writes `flow/pin_plan.txt` from a placed layout's pins (run once, for 1.2 from the floorplan of release 1.1); with `GRADE=zcmp32` it writes `flow/pin_plan_zcmp32.txt`, which the derivative's floorplan checks its pins against |
 | `make check-handoff-sdc` | times the routed block with the hand-off SDC and with the block's own constraints, which must agree |
 | `make signoff` | a clean rebuild to GDS and the hand-off views, the whole sign-off, the own checks, the parent's reading of the views and the register gate checks (`make signoff-base`) |
 | `make signoff-fast`, `make views-fast` | the same for the 1.1 GHz grade, whose sign-off holds its pins and outline to the 1.0 GHz grade's routed layout (built first when missing), and its hand-off views |
 | `make grade-diagnosis GRADE=fast`, `make clock-census` | a routed layout timed at the grade's period with its failing ends by class, and a census of both clock trees |
-| `make own-checks` | Vt share, gated flops, scan shift through every chain, the idle and quarter-load power ratios, and the gate-activity check on both netlists |
+| `make own-checks` | Vt share, gated flops, scan shift through every chain, the idle and quarter-load power ratios, and the gate-activity and packer gate checks on both netlists |
 | `make gate-check`, `make gate-check-mutants` | the gate-activity check on the RTL, and on the two gate-enable mutants, where it must fail |
 | `make register-gate-check`, `make register-gate-check-base`, `make register-gate-check-netlists` | the register gate check on the RTL, on a copy with the enable of release 1.0 put back, where it must fail, and on the synthesized and routed netlists |
 | `make proof-clear-pending`, `make proof-clear-pending-bad` | the counter-clear proofs, and the same proofs without their assumptions, which must fail |
@@ -316,6 +318,9 @@ derivative into `build/zcmp32/`.
 | `make path-classes` | the worst setup path of each path class at SS, placed and routed |
 | `make drop-check` | the own static drop at the 16 bump positions, which stands in for the derivative's sign-off drop |
 | `make GRADE=zcmp32 mutant-lockstep` | the six surviving mutants of the 32-lane draw in lockstep with the RTL under every testbench run, where no output may differ, and a control mutant, where some must |
+| `make GRADE=zcmp32 mutant-probes`, `mutant-probes-bad` | counts under every testbench run that each 32-lane survivor acts and that nothing carries it to an output, and edits and damaged logs where the counts must fail |
+| `make packer-gate-check`, `packer-gate-check-mutants`, `packer-gate-check-netlists` | the packer's clock gates held to edge counts from their enables, on the RTL, on mutant 109, where it must fail, and on both netlists |
+| `make view-corners-bad` | a view set whose FF Liberty is the SS one, which the corner order that `read-views` holds must fail |
 | `make lanes16-equiv`, `make lanes16-equiv-mutants` | the proof that the 16-lane RTL equals release 1.3's, and three altered copies that must fail it |
 
 The project needs the sign-off command `signoff` and the installed tools; the
