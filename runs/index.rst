@@ -460,3 +460,39 @@ the figure.
      - -
      - -
      - -
+   * - `zcmp32-power-2 <release_1_4.rst>`_
+     - 7072c5b, layout of zcmp32-3
+     - signoff run signoff/zcmp32.toml --only power (signoff 1.6d): stops again on the limits' fakeram7_64x256, power open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `views-corners-1 <release_1_4.rst>`_
+     - 4e42b03
+     - make read-views READ_VIEW_GRADES="base fast zcmp32" in a re-laid checkout: both 16-lane grades rebuilt from synthesis to DEFs 702eacc6 and 30e99746 unchanged, every grade's 1,356 delay arcs a mode fall from SS to TT to FF, parent reads all views; view-corners-bad fails as it must
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `packer-gate-1 <mutant_tests.rst>`_
+     - 4e42b03
+     - make packer-gate-check, packer-gate-check-mutants at 8, 16 and 32 lanes and packer-gate-check-netlists on all three builds: RTL and six netlists pass, mutant 109 fails at the step gate alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `mutant-probes-1 <mutant_tests.rst>`_
+     - 4e42b03
+     - make GRADE=zcmp32 mutant-probes and mutant-probes-bad: every survivor acts in 34 runs and no case carries one to an output; all 13 bad inputs fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
