@@ -335,8 +335,8 @@ release run allows nothing open:
    SIGNOFF FAIL zcmp32 (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A later ``signoff run signoff/zcmp32.toml --only power`` with the same
-sign-off version (1.6d) on the same layout, at commit 7072c5b, stopped in the same way (run
-zcmp32-power-2).
+sign-off version (1.6d) on the same layout, at commit 7072c5b, stopped in
+the same way (run zcmp32-power-2).
 
 =====================================  =============  =================
 zcmp32-signoff-2 (SRAMs estimated)     Target         Figure
