@@ -300,10 +300,11 @@ FF. The worst hold slack is +4.4 ps in the 1.0 GHz grade (at ``scan_in[2]``),
 +4.1 ps in the 1.1 GHz grade (at ``m_axis_data_tready``) and +8.0 ps in
 ``zcmp32``, and the worst between the block's own registers is +7.5 ps in
 the 1.0 GHz grade (runs signoff-13, signoff-fast-2 and zcmp32-signoff-2).
-That margin was found with the block's own clock driver and slew at
-``clk``, which the views do not carry into the block, so the parent should
-also time the block flat, from ``zcmp.v`` and the SPEF of each corner,
-before its own sign-off.
+Each figure is after the 8 ps of hold uncertainty that the constraints put
+on every path. The margin was found with the block's own driver at ``clk``,
+and the views do not carry the parent's clock slew into the block, so the
+parent should also time the block flat, from ``zcmp.v`` and the SPEF of
+each corner, before its own sign-off.
 
 ``make read-views`` links the small parent ``tests/cases/parent_top.v``
 against the LEF and the Liberty of each mode at SS, TT and FF in the place and route tool. In
