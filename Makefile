@@ -335,7 +335,8 @@ ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff/full
 PROJECT_CHECKS_base := check-floorplan own-checks read-views \
                        register-gate-check register-gate-check-base register-gate-check-netlists
 PROJECT_CHECKS_fast := check-floorplan own-checks read-views
-PROJECT_CHECKS_zcmp32 := check-floorplan own-checks read-views lanes8-check drop-check lanes16-equiv
+PROJECT_CHECKS_zcmp32 := check-floorplan own-checks read-views lanes8-check drop-check lanes16-equiv \
+                         packer-gate-check packer-gate-check-mutants mutant-probes
 PROJECT_CHECKS   ?= $(PROJECT_CHECKS_$(GRADE))
 ECO_CHECKS       ?= check-floorplan own-checks
 SIGNOFF_VARS_base :=
