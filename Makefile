@@ -448,3 +448,4 @@ include tools/lanes16_equiv.mk
 include tools/mutant_lockstep.mk
 include tools/packer_gate.mk
 include tools/mutant_probes.mk
+include tools/range_proofs.mk

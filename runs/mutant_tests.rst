@@ -246,6 +246,31 @@ differences from -557,056 to -524,289, where the prediction misses by a
 multiple of 65,536. The lane arithmetic is wide enough that neither miss
 wraps back into [-2, 1].
 
+The arithmetic part of this is proved (``make proof-range-mutants``).
+``formal/range_lemmas.sv`` runs the RTL coefficient unit at 32 lanes on one
+picture in every bank, with any south corner and any quadrant record (rows
+2 to 5), and gives its record to two RTL lanes wired as the issue stage
+wires the quadrant's east corner (lane 5, cell origin 2 GX, column 1) and
+south corner (lane 10, cell origin 2 GY, row 1). For every picture an
+unavailable record fails the plane check in at least one of the two. Two
+more RTL lanes take a 2x2 node's gradients as the issue stage forms them
+(the low 16 bits of the pixel difference times 256, cell origin 0), and
+each fails whenever its difference lies outside [-32768, 32767]. That
+range holds every difference that mutant 29 lets through. Both claims pass
+k-induction at depth 20 with the ``smtbmc yices`` engine in about 5 s each.
+Every input is held constant and the pipelines settle within eight edges,
+so the induction covers all inputs. A cover task reaches an unavailable
+quadrant, an available one with a nonzero gradient, and a 2x2 difference in
+mutant 29's range. On a copy of the lane with the plane tolerance widened to
+2^18 both claims fail (``make proof-range-mutants-bad``), and that target
+fails unless each claim's own assertion fails.
+
+We also tried the whole argument as one miter, the 32-lane evaluator against
+a copy built from the mutated issue stage and a second sequencer, both from
+one arbitrary state, with the state equality asserted as the invariant.
+Yices did not finish the first step with every assertion live within
+25 minutes, so we dropped that route.
+
 Issue gate (23). The gate is shut at the first reset edge only if the
 issue stage was idle in the cycle before, and then every register of
 ``issue_busy`` already holds its reset value. ``slot_q`` is the one that
@@ -453,10 +478,12 @@ survivors are the six above, so the new run changed no verdict.
 Open points
 ~~~~~~~~~~~
 
-- The reasons for 29 and 30 are reasoning backed by simulation, not a
-  proof. That the coefficient unit writes an out-of-range gradient modulo
-  2^24 follows from its design and shows only indirectly, in that no
-  unavailable quadrant of the 17 runs had all its plane flags high.
+- For 29 and 30 only the arithmetic is proved. The rest of the reason was
+  read from the RTL and is backed by the lockstep runs, not by a proof. It
+  covers the issue stage's wiring of the corner lanes and the 2x2
+  gradients, the capture of each quadrant's own record from the pixels
+  that the issue stage later selects, and the sequencer's AND of each
+  availability with the flags of the same operands.
 - The probes show that no case that would carry 97 or 109 to an output
   occurs in the 17 runs, not that none can occur.
 - Where mutants 29 and 30 act (which call, which term) was read by hand

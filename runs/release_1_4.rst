@@ -405,8 +405,9 @@ What is open
   ports. ``make GRADE=zcmp32 mutant-lockstep`` shows that none changes an
   output in any testbench run, and ``mutant-probes`` that each is reached.
   Own checks that read internal clocks catch three of them (23, 97, 109),
-  and the counter flag (11) is proved. The reasons for 29 and 30 rest on
-  simulation, not a proof.
+  and the counter flag (11) is proved. For 29 and 30 the arithmetic is
+  proved on the coefficient unit and lanes (``make proof-range-mutants``),
+  and the rest of the reason on the lockstep and probe runs.
 - Utilization is 51.8%, within 54% +- 4 but not at the plan's 54%: the core
   for 54% stopped the clock tree stage on a staging macro's clock lead (run
   zcmp32-2), and the two loosenings tried there were dropped.

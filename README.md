@@ -193,8 +193,9 @@ What is open for release 1.4:
 - Six mutants survive the sign-off's draw at 32 lanes. None is caught at
   the ports, and `runs/mutant_tests.rst` gives each reason. The gate check
   catches the two gate-enable ones and the packer gate check mutant 109,
-  the counter flag is proved, and the reasons for the two range-check
-  mutants rest on simulation (lockstep and probes), not a proof.
+  and the counter flag is proved. For the two range-check mutants only the
+  arithmetic is proved; the wiring from the issue stage to the lanes and the
+  sequencer rests on reading and on the lockstep and probe runs.
 - Utilization is 51.8%, inside 54% +- 4 but not at 54%: the core for 54%
   stopped the clock tree stage on a staging macro's clock lead (run
   zcmp32-2).
@@ -304,6 +305,7 @@ derivative into `build/zcmp32/`.
 | `make gate-check`, `make gate-check-mutants` | the gate-activity check on the RTL, and on the two gate-enable mutants, where it must fail |
 | `make register-gate-check`, `make register-gate-check-base`, `make register-gate-check-netlists` | the register gate check on the RTL, on a copy with the enable of release 1.0 put back, where it must fail, and on the synthesized and routed netlists |
 | `make proof-clear-pending`, `make proof-clear-pending-bad` | the counter-clear proofs, and the same proofs without their assumptions, which must fail |
+| `make proof-range-mutants`, `make proof-range-mutants-bad` | the proofs on the coefficient unit and lanes that an unavailable quadrant or 2x2 node fails the plane check (the arithmetic behind survivors 29 and 30), and the same claims with a wider plane tolerance, which must fail |
 | `make loop-report` | the two halves of the evaluator's decision loop at SS |
 | `make ci-flow` | the flow through stitching, then equivalence of its netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan rules on the placed design |
