@@ -496,3 +496,12 @@ the figure.
      - -
      - -
      - -
+   * - `range-proofs-1 <mutant_tests.rst>`_
+     - 6b18c9a
+     - make proof-range-mutants and proof-range-mutants-bad at 32 lanes: quadrant and 2x2 claims pass k-induction at depth 20, cover reached; both claims fail with the plane tolerance widened
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -279,7 +279,8 @@ runs each survivor in lockstep with the RTL under all 17 testbench runs,
 from all zeros and from all ones: none gave a mismatching output sample,
 and the control mutant did (run mutant-lockstep-1).
 
-Two own checks followed (runs mutant-probes-1 and packer-gate-1):
+Three own checks followed (runs mutant-probes-1, packer-gate-1 and
+range-proofs-1):
 
 - ``make GRADE=zcmp32 mutant-probes`` counts, under the same 34 runs, the
   cycles in which each survivor acts on the RTL and the cases that would
@@ -293,6 +294,11 @@ Two own checks followed (runs mutant-probes-1 and packer-gate-1):
   routed netlists of all three builds, and fails on mutant 109 at the step
   gate alone. It is part of ``make own-checks``, and CI runs it with the
   mutant at 16 and 32 lanes.
+- ``make proof-range-mutants`` proves on the coefficient unit and the lanes
+  at 32 lanes that an unavailable quadrant or 2x2 node fails the plane
+  check at a corner lane, which is the arithmetic of the reason for 29 and
+  30. A whole-evaluator miter of each mutant did not finish in 25 minutes
+  and was dropped, so the wiring between the units is not proved.
 
 Sign-off
 --------
