@@ -505,3 +505,12 @@ the figure.
      - -
      - -
      - -
+   * - `zcmp32-signoff-3 <release_1_4.rst>`_
+     - 7f74ee2
+     - make signoff-zcmp32 from a fresh clone: SIGNOFF OPEN, 27 passed, record compared, power and ir pending on the limits' fakeram7_64x256, every own check passes (packer gate, mutant 109, probes included), DEF b56156f2
+     - +19.9
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 59,883 cells, 51.8%

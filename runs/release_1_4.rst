@@ -340,6 +340,13 @@ release run allows nothing open:
 
    SIGNOFF FAIL zcmp32 (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Run zcmp32-signoff-3 repeated ``make signoff-zcmp32`` without
+``--record`` in a fresh clone of commit 7f74ee2, whose project checks add
+the packer gate check, its mutant and the survivor probes. It rebuilt the
+layout byte for byte (b56156f2), compared the record (20 of 20 items), gave
+the same 93 figures apart from the simulator's run time, and ended SIGNOFF
+OPEN with 27 passed and power and ir open. Every own check passed.
+
 A later ``signoff run signoff/zcmp32.toml --only power`` with the same
 sign-off version (1.6d) on the same layout, at commit 7072c5b, stopped in
 the same way (run zcmp32-power-2).

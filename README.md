@@ -152,7 +152,11 @@ derivative does not have (its output buffer is four `fakeregfile_128x64`).
 Both are listed in `signoff/pending`, and the project's power and drop
 checks stand in. `zcmp32` is therefore **not signed off**, and
 `--release` fails on them (run zcmp32-release-1: SIGNOFF FAIL, 27 passed, record compared). SRAM
-figures are estimates.
+figures are estimates. Run zcmp32-signoff-3, `make signoff-zcmp32` in a
+fresh clone of commit 7f74ee2, rebuilt the same layout, compared the
+record (20 of 20) and gave the same figures and verdict (SIGNOFF OPEN, 27
+passed, power and ir open), and every own check passed, the packer gate
+check, its mutant and the survivor probes included.
 
 | Target of `zcmp32` | Limit | zcmp32-signoff-2 (commit 2add504) |
 |---|---|---|
