@@ -87,12 +87,16 @@ TT and FF, clocks, electrical rules, the grid and drop, DRC, LVS, routing,
 the outline and pins (held for the 1.1 GHz grade by `[frozen]` against the
 1.0 GHz grade's routed layout), the spare cells, the hand-off views of both
 grades, and the project's own checks (Vt share, gating, gate activity, the
-register gate, scan shift through every chain, power ratios, floorplan
+packer gates, the register gate, scan shift through every chain, power ratios, floorplan
 rules, four-state reset, counter-clear proofs). No sign-off item of the
 16-lane grades is pending; `signoff/pending` holds only the derivative's
 power and drop. Both grades were signed off again from fresh clones in
 release 1.4 (runs signoff-13 and signoff-fast-2, commit b59f9ad), with the
-same layouts and figures. What is open or thin:
+same layouts and figures, and a later rebuild of both from synthesis gave
+the same DEFs again (run views-corners-1, commit 4e42b03). The packer gate
+check, added to the own checks at 4e42b03, passes on both grades' netlists
+(run packer-gate-1) but has not yet run inside a clean `make signoff` of a
+16-lane grade. What is open or thin:
 
 - The 32-lane derivative is open (Release 1.4 below). At 8 lanes the
   testbench's workload run fails on its fixed ingest goal of 8 cycles
