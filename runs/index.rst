@@ -514,3 +514,21 @@ the figure.
      - -
      - 0
      - 59,883 cells, 51.8%
+   * - `signoff-14 <release_1_4.rst>`_
+     - da7e3ea
+     - make signoff from a fresh clone (1.0 GHz grade): SIGNOFF PASS, 29 passed, record compared, every own check passes (packer gate and view corner order included), DEF 702eacc6
+     - +25.3
+     - 0
+     - +4.4
+     - -
+     - 0
+     - 42,119 cells, 51.6%
+   * - `signoff-fast-3 <release_1_4.rst>`_
+     - da7e3ea
+     - make signoff-fast from a fresh clone (1.1 GHz grade): SIGNOFF PASS, 30 passed, record compared, every own check passes (packer gate and view corner order included), DEF 30e99746
+     - +28.6
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 42,603 cells, 51.8%

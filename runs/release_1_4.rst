@@ -347,6 +347,13 @@ layout byte for byte (b56156f2), compared the record (20 of 20 items), gave
 the same 93 figures apart from the simulator's run time, and ended SIGNOFF
 OPEN with 27 passed and power and ir open. Every own check passed.
 
+Both 16-lane grades were signed off once more after the new own checks,
+in fresh clones of commit da7e3ea: run signoff-14 (``make signoff``) gave
+SIGNOFF PASS with 29 checks and signoff-fast-3 (``make signoff-fast``) with
+30, each with the record compared (21 of 21 items), the DEFs unchanged
+(702eacc6, 30e99746) and every own check passing, the packer gate check on
+both netlists and the views' corner order included.
+
 A later ``signoff run signoff/zcmp32.toml --only power`` with the same
 sign-off version (1.6d) on the same layout, at commit 7072c5b, stopped in
 the same way (run zcmp32-power-2).

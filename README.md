@@ -93,10 +93,11 @@ rules, four-state reset, counter-clear proofs). No sign-off item of the
 power and drop. Both grades were signed off again from fresh clones in
 release 1.4 (runs signoff-13 and signoff-fast-2, commit b59f9ad), with the
 same layouts and figures, and a later rebuild of both from synthesis gave
-the same DEFs again (run views-corners-1, commit 4e42b03). The packer gate
-check, added to the own checks at 4e42b03, passes on both grades' netlists
-(run packer-gate-1) but has not yet run inside a clean `make signoff` of a
-16-lane grade. What is open or thin:
+the same DEFs again (run views-corners-1, commit 4e42b03). Runs signoff-14
+and signoff-fast-3 (`make signoff` and `make signoff-fast` in fresh clones
+of commit da7e3ea) gave SIGNOFF PASS again (29 and 30 checks, record
+compared) with the same DEFs, and every own check passed, the packer gate
+check and the views' corner order included. What is open or thin:
 
 - The 32-lane derivative is open (Release 1.4 below). At 8 lanes the
   testbench's workload run fails on its fixed ingest goal of 8 cycles
