@@ -337,7 +337,7 @@ All runs are at 32 lanes in Verilator unless the table says otherwise.
   four edits that break a reason, which must raise the count that should
   stay at 0, and the counts with one line dropped or damaged. All 13 fail
   where expected.
-- The gate check, ``tb/zcmp_gate_check_tb.sv``, in poppy with
+- The gate check, ``tb/zcmp_gate_check_tb.sv``, in the simulator with
   ``ZCMP_LANES=32``, on the RTL and with each of the two ``sed`` edits of
   the gate check section, which are mutants 97 and 23.
 - ``make proof-clear-pending proof-clear-pending-bad``.
@@ -463,8 +463,8 @@ the other has lane group 3 reject a y difference of 32,767. Both fail
 
 The 17 runs at 32 lanes took 1.8 s together in Verilator (1.1 s for the
 main testbench, 0.7 s for the rate testbench, of which ``range_edges`` took
-0.04 s). ``make rate-bench GRADE=zcmp32`` passes in poppy, and
-``range_edges`` also passes in poppy at 8 and 16 lanes.
+0.04 s). ``make rate-bench GRADE=zcmp32`` passes in the simulator, and
+``range_edges`` also passes there at 8 and 16 lanes.
 
 Sign-off
 ~~~~~~~~
