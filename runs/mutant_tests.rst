@@ -405,40 +405,103 @@ Mutant 109 is caught by the packer gate check (``tb/zcmp_packer_gate_tb.sv``,
 the packer's gates below its unit gate, which the gate check does not. The
 idle and reset windows cannot show this mutant, because the unit gate is
 shut while idle and open in reset. Under load the bench therefore holds each
-gate to a count that follows from its enable. The step and low gates must
-pass one edge a step, and the accumulator gate gives the step count. With
-the step gate always open, ``make GRADE=zcmp32 packer-gate-check-mutants``
-fails on that gate alone::
+gate to a count. The step and low gates must pass one edge a step, and the
+accumulator gate gives the step count. With the step gate always open,
+``make GRADE=zcmp32 packer-gate-check-mutants`` fails on that gate alone::
 
    packer gate u_back.u_packer.u_step_gate load 161 (rule 100, one a step), idle 0 of 512, reset 31 of 31, unknown 0, FAIL
    PACKER GATE CHECK FAIL: u_back.u_packer.u_step_gate
 
-The RTL passes at 8, 16 and 32 lanes in the simulator and in Verilator, and
-so do ``synth.v`` and ``12_eco.v`` of both 16-lane grades and of the
-derivative in the simulator. The mutant is caught at all three lane counts.
-The RTL and mutant targets took 15 to 17 s a lane count, most of it in the
-Verilator build, and the netlist target 8 s a grade with the cell models.
-Like 23 and 97, mutant 109 stays a survivor of the draw, because the
-sign-off's benches see only the ports.
+The residual, slot and high gates are held to exact counts that the bench
+takes from the tiles as they left the ports, not from any enable. It walks
+each compressed tile's bits in pre-order, requires the walk to end at the
+length in the tile's metadata beat and the length to fill the tile's data
+beats, and counts:
 
-===============================  ===============  ===========  ===========  ========
-Gate (``u_back.u_packer.``)      Load rule        8 lanes      16 lanes     32 lanes
-===============================  ===============  ===========  ===========  ========
-``u_tile_gate``                  one a tile       24           24           24
-``u_pixel_gate``                 steps to unit    133          114          104
-``u_residual_gate``              1 to unit        60           39           33
-``u_step_gate``                  one a step       103          103          100
-``u_low_gate``                   one a step       103          103          100
-``u_high_gate``                  1 to data beats  48           48           48
-``g_slot_gate[0..3]``            1 to unit        4, 1, 3, 4   4, 1, 3, 4   none
-``g_hold.u_take_gate``           tiles to unit    none         none         40
-===============================  ===============  ===========  ===========  ========
+- leaf record reads, 64 / LANES for a plane tile, 16 / LANES (at least
+  one) for a plane quadrant and one for each pair of 2x2 nodes that holds a
+  plane. Each read reaches the residual registers once, in the next cycle
+  that word_ready lets through, so the residual gate passes one edge a read.
+- gradient fetches, one for each plane leaf, into slot 0 for a plane tile
+  and into slot q for a plane quadrant q. A slot gate passes one edge a
+  granted fetch. In these runs 3 to 6 requests were denied, which load
+  nothing.
+- full words, a tile's length in bits divided by 256 and rounded down (six
+  for a raw tile). Only a step that fills or crosses a word loads the high
+  word.
 
-An upper bound of "unit" means fewer edges than the unit gate passed under
-load (217, 194 and 161), and there were 68 data beats. Every gate passed 31
-of 31 reset edges and no idle edge. To see the netlist probes fail, we tied
-the step gate's ``ENA`` to 1 in a copy of the derivative's ``12_eco.v``, and
-the bench failed at that gate alone with 161 edges under load.
+A walk that does not match, or a count of zero, fails the check. We saw both
+fail on bad inputs: a copy of the bench that walks a plane tile one bit too
+long, and ``+tiles=1``, whose one raw tile reads no record.
+
+Every run is now made twice, at full rate and with ``+backpressure``. There
+the bench raises ``m_axis_data_tready`` in one cycle of eight and
+``m_axis_meta_tready`` in one of two, from a 32-bit xorshift with a fixed
+seed (``+backpressure_seed`` sets another), so the simulator and Verilator see the
+same pattern. A stall that meets a read of the single-port output buffer
+blocks its writes, which fills its input registers and drops word_ready
+while the packer holds a step. The bench counts these cycles from the
+``busy`` and ``in_ready`` registers, whose names the netlists keep, and at 8
+and 16 lanes fails if there are none (seen with seed 1 at 8 lanes). At 32
+lanes the two-port buffer takes a word in every cycle, so word_ready never
+falls and the packer sees exactly the full-rate run. The rules are the same
+in both workloads. In 52 further RTL runs at 8 and 16 lanes, with five ready
+patterns and six seeds, every rule held. Eight more runs held no step and
+stopped at that check.
+
+===============================  ====================  ===========  ===========  ========
+Gate (``u_back.u_packer.``)      Load rule             8 lanes      16 lanes     32 lanes
+===============================  ====================  ===========  ===========  ========
+``u_tile_gate``                  one a tile            24           24           24
+``u_pixel_gate``                 steps to unit         133 / 135    114          104
+``u_residual_gate``              one a record read     60           39           33
+``u_step_gate``                  one a step            103          103          100
+``u_low_gate``                   one a step            103          103          100
+``u_high_gate``                  one a full word       48           48           48
+``g_slot_gate[0..3]``            one a fetch           4, 1, 3, 4   4, 1, 3, 4   none
+``g_hold.u_take_gate``           tiles to unit         none         none         40
+unit gate (reference)                                  217 / 286    194 / 262    161
+busy packer held by word_ready                         0 / 66       0 / 73       0
+===============================  ====================  ===========  ===========  ========
+
+Where two counts are given, the first is at full rate and the second with
+backpressure. Otherwise both workloads gave the same count. An upper bound
+of "unit" means fewer edges than the unit gate passed under load, and there
+were 68 data beats. Every gate passed 31 of 31 reset edges and no idle edge.
+The RTL passes both workloads at 8, 16 and 32 lanes in the simulator and in
+Verilator, and so do ``synth.v`` and ``12_eco.v`` of both 16-lane grades and
+of the derivative in the simulator, with the RTL's counts. No 8-lane netlist exists,
+so none was run. The RTL target took 16 to 18 s a lane count, most of it in
+the Verilator build, the mutant target 3 s and the netlist target 11 to 13 s
+a grade. To see the netlist probes fail, we tied the step gate's ``ENA`` to
+1 in a copy of the derivative's ``12_eco.v``, and the bench failed at that
+gate alone with 161 edges under load.
+
+``packer-gate-check-mutants`` also writes three widened enables into the
+build folder, each by one ``sed``. Each fails at its gate alone in both
+workloads, at every lane count where the gate exists. The bench before this
+change passed all three at full rate, because each stays within the old
+bound (the unit gate's count, or the 68 data beats for the high gate).
+
+========================================================  ===============  ===============  ========
+Edit (edges under load, rule in parentheses)              8 lanes          16 lanes         32 lanes
+========================================================  ===============  ===============  ========
+residual: ``& (d1_read_arrive_next | d1_valid_next)``     133 (60)         112 (39)         103 (33)
+slot 1: ``| (busy_next && s == 1)``                       133 / 201 (1)    114 / 187 (1)    no gate
+high: ``& (s2_emit_next | d1_last)``                      68 (48)          68 (48)          65 (48)
+========================================================  ===============  ===============  ========
+
+Mutant 109 fails at the step gate in both workloads at 32 lanes and at full
+rate at 8 and 16 lanes. With backpressure at 8 and 16 lanes its shift stage
+loads while word_ready holds a step there, so a step is lost, only 13 and 11
+of the 24 tiles drain, and the bench fails on the drain, which the target
+requires there. The mutant is therefore not benign where word_ready can
+fall. At 16 lanes the testbench's own runs catch the same edit: six of its
+eleven runs fail (``directed``, ``backpressure``, ``framing``,
+``core_reset``, ``axil_reset`` and ``resets_together``), in the simulator
+on a copy of the RTL at commit 9094acc. It was drawn at 32 lanes, where word_ready cannot fall. Like 23 and
+97, mutant 109 stays a survivor of the draw, because the sign-off's benches
+see only the ports.
 
 The run ``range_edges``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,7 +551,10 @@ Open points
   occurs in the 17 runs, not that none can occur.
 - Where mutants 29 and 30 act (which call, which term) was read by hand
   from the sign-off's netlist, whose internal names are lost.
-- The packer gate check holds the residual and slot gates only below the
-  unit gate, and the high gate only to the data beats, so one of them that
-  opens too often under load but stays within that bound is not caught. Its
-  counts come from the 24 scene tiles at full rate, without backpressure.
+- The packer gate check still holds the pixel gate between the step count
+  and the unit gate, and the take gate between the tile count and the unit
+  gate. Their counts follow busy and hold cycles that no port gives.
+- At 32 lanes the backpressure run does not drop word_ready, so there the
+  rules are seen only with word_ready high. At 8 and 16 lanes the held
+  cycles depend on the seed, and all counts come from the same 24 scene
+  tiles.

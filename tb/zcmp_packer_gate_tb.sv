@@ -15,6 +15,10 @@ module zcmp_packer_gate_tb;
   localparam int  IDLE_CYCLES     = 512;
   localparam int  DRAIN_LIMIT     = 20000;    // cycles allowed from the first beat to the last output
   localparam int  MAX_TILES       = 64;
+  localparam int  MAX_BEATS       = 8;        // data beats of the longest tile that the length field allows
+  localparam int  TILE_READS      = 64 / LANES;
+  localparam int  QUADRANT_READS  = (LANES >= 16) ? 1 : 16 / LANES;
+  localparam logic [31:0] BACKPRESSURE_SEED = 32'h0123_4567;
   localparam real WATCHDOG_NS     = 100000.0;
 
   // PROBE INDEX
@@ -199,18 +203,117 @@ module zcmp_packer_gate_tb;
     end
   end
 
+  // BACKPRESSURE
+  // With +backpressure both readys follow a 32-bit xorshift stepped once a cycle, so that every
+  // simulator sees the same pattern. The data port takes a beat in one cycle of eight on
+  // average. A stall that catches a read of the single-port output buffer blocks its writes,
+  // which at 8 and 16 lanes fills its input registers and drops word_ready. The seed was chosen
+  // so that this happens at both lane counts, and the bench counts it.
+  bit          backpressure = 1'b0;
+  logic [31:0] pattern = BACKPRESSURE_SEED;
+
+  always @(core_drive) begin
+    if (backpressure) begin
+      pattern = pattern ^ (pattern << 13);
+      pattern = pattern ^ (pattern >> 17);
+      pattern = pattern ^ (pattern << 5);
+      m_axis_data_tready = pattern[2:0] == 3'd0;
+      m_axis_meta_tready = pattern[7];
+    end
+  end
+
+  // STALL PROBE
+  // Cycles under load in which the busy packer waits on word_ready. Both come from registers,
+  // whose instance names the netlists keep.
+  wire probe_word_ready;
+  wire probe_busy;
+  int  held_cycles = 0;
+
+`ifdef ZCMP_GATE_NETLIST
+  assign probe_word_ready = ~dut.\u_back.u_output_buffer.u_input.in_ready$_DFF_P_ .QN;
+  assign probe_busy       = ~dut.\u_back.u_packer.busy$_DFF_P_ .QN;
+`else
+  assign probe_word_ready = dut.u_back.word_ready;
+  assign probe_busy       = dut.u_back.u_packer.busy;
+`endif
+
+  always @(core_drive) begin
+    if (window == WINDOW_LOAD && probe_busy === 1'b1 && probe_word_ready === 1'b0) held_cycles++;
+  end
+
   // OUTPUT SINKS
   // Counting starts after the power-up reset, because the outputs may hold any value before it.
-  bit sinks_on = 1'b0;
-  int data_beats = 0;
-  int data_tiles = 0;
-  int meta_beats = 0;
+  // Each tile's beats and metadata are kept for the references below.
+  bit            sinks_on = 1'b0;
+  int            data_beats = 0;
+  int            data_tiles = 0;
+  int            meta_beats = 0;
+  int            tile_beats [MAX_TILES];
+  logic [2047:0] tile_bits [MAX_TILES];
+  logic [31:0]   tile_meta [MAX_TILES];
+
+  initial begin
+    foreach (tile_beats[i]) tile_beats[i] = 0;
+    foreach (tile_bits[i]) tile_bits[i] = '0;
+    foreach (tile_meta[i]) tile_meta[i] = 'x;
+  end
 
   always @(core_sample) begin
-    if (sinks_on && m_axis_data_tvalid === 1'b1) data_beats++;
-    if (sinks_on && m_axis_data_tvalid === 1'b1 && m_axis_data_tlast === 1'b1) data_tiles++;
-    if (sinks_on && m_axis_meta_tvalid === 1'b1) meta_beats++;
+    if (sinks_on && m_axis_data_tvalid === 1'b1 && m_axis_data_tready === 1'b1) begin
+      data_beats++;
+      if (data_tiles < MAX_TILES) begin
+        if (tile_beats[data_tiles] < MAX_BEATS) begin
+          tile_bits[data_tiles][256 * tile_beats[data_tiles] +: 256] = m_axis_data_tdata;
+        end
+        tile_beats[data_tiles]++;
+      end
+      if (m_axis_data_tlast === 1'b1) data_tiles++;
+    end
+    if (sinks_on && m_axis_meta_tvalid === 1'b1 && m_axis_meta_tready === 1'b1) begin
+      if (meta_beats < MAX_TILES) tile_meta[meta_beats] = m_axis_meta_tdata;
+      meta_beats++;
+    end
   end
+
+  // TILE FORMS
+  // A compressed tile is walked in pre-order as it left the data port: a split bit, then for a
+  // leaf a plane bit, the anchor and, for a plane, two gradients and its residuals. The walk
+  // gives the tile's length, its leaf record reads and the slots that its plane leaves fetch.
+  function automatic int walk_tile(input int tile, output int reads, output logic [3:0] fetches);
+    logic [2047:0] bits;
+    int            position;
+    bits = tile_bits[tile];
+    reads = 0;
+    fetches = '0;
+    if (!bits[0]) begin
+      fetches[0] = bits[1];
+      reads = bits[1] ? TILE_READS : 0;
+      return bits[1] ? 202 : 26;
+    end
+    position = 1;
+    for (int q = 0; q < 4; q++) begin
+      if (!bits[position]) begin
+        fetches[q] = bits[position + 1];
+        reads += bits[position + 1] ? QUADRANT_READS : 0;
+        position += bits[position + 1] ? 106 : 26;
+      end else begin
+        logic [3:0] plane;
+        plane = '0;
+        position++;
+        for (int n = 0; n < 4; n++) begin
+          if (bits[position]) begin
+            position += 97;
+          end else begin
+            plane[n] = bits[position + 1];
+            position += plane[n] ? 82 : 26;
+          end
+        end
+        // one record a pair of 2x2 nodes with a plane among them
+        reads += int'(plane[0] | plane[1]) + int'(plane[2] | plane[3]);
+      end
+    end
+    return position;
+  endfunction
 
   // TILE VECTORS
   string        cases_dir = "tests/cases";
@@ -284,61 +387,121 @@ module zcmp_packer_gate_tb;
   // LOAD RULES
   // Every gate must pass every edge of the logic reset and none while idle. The unit gate above
   // them is shut while idle, so a gate held open shows only under load, where each gate is held
-  // to a count that follows from its enable. The accumulator gate opens once for every step that
-  // leaves the merge stage, so its count is the number of steps.
-  typedef enum int {RULE_TILES, RULE_STEPS, RULE_STEPS_OR_MORE, RULE_WORDS, RULE_SOME, RULE_TILES_OR_MORE} rule_t;
+  // to a count. The accumulator gate opens once for every step that leaves the merge stage, so
+  // its count is the number of steps. The residual, slot and high gates are held to counts
+  // taken from the tiles as they left the ports, not from any enable.
+  typedef enum int {RULE_TILES, RULE_STEPS, RULE_STEPS_OR_MORE, RULE_READS, RULE_FETCHES, RULE_FULL_WORDS,
+                    RULE_TILES_OR_MORE} rule_t;
+
+  int steps;
+  int unit_edges;
+  int leaf_reads;
+  int full_words;
+  int slot_fetches [4];
 
   function automatic rule_t load_rule(input int index);
     if (index == TILE)              return RULE_TILES;          // ready_next
     if (index == PIXEL)             return RULE_STEPS_OR_MORE;  // word_ready_next & busy_next
-    if (index == RESIDUAL)          return RULE_SOME;           // word_ready_next & d1_read_arrive_next
+    if (index == RESIDUAL)          return RULE_READS;          // word_ready_next & d1_read_arrive_next
     if (index == STEP)              return RULE_STEPS;          // word_ready_next & d1_valid_next
     if (index == LOW)               return RULE_STEPS;          // word_ready_next & s2_valid_next
-    if (index == HIGH)              return RULE_WORDS;          // word_ready_next & s2_valid_next & s2_emit_next
+    if (index == HIGH)              return RULE_FULL_WORDS;     // word_ready_next & s2_valid_next & s2_emit_next
     if (index == TAKE && TAKES > 0) return RULE_TILES_OR_MORE;  // ready_next | entry_busy_next
-    return RULE_SOME;                                           // node_pack_grant & (fetch_slot == s)
+    return RULE_FETCHES;                                        // node_pack_grant & (fetch_slot == s)
   endfunction
 
-  function automatic string rule_text(input rule_t rule, input int steps, input int unit_edges);
-    case (rule)
+  function automatic string rule_text(input int index);
+    case (load_rule(index))
       RULE_TILES:         return $sformatf("%0d, one a tile", tile_count);
       RULE_STEPS:         return $sformatf("%0d, one a step", steps);
       RULE_STEPS_OR_MORE: return $sformatf("%0d to %0d", steps, unit_edges - 1);
-      RULE_WORDS:         return $sformatf("1 to %0d data beats", data_beats);
-      RULE_TILES_OR_MORE: return $sformatf("%0d to %0d", tile_count, unit_edges - 1);
-      default:            return $sformatf("1 to %0d", unit_edges - 1);
+      RULE_READS:         return $sformatf("%0d, one a leaf record read", leaf_reads);
+      RULE_FETCHES:       return $sformatf("%0d, one a gradient fetch", slot_fetches[index - SLOT]);
+      RULE_FULL_WORDS:    return $sformatf("%0d, one a full word", full_words);
+      default:            return $sformatf("%0d to %0d", tile_count, unit_edges - 1);
     endcase
   endfunction
 
-  function automatic bit load_ok(input rule_t rule, input int count, input int steps, input int unit_edges);
-    case (rule)
+  function automatic bit load_ok(input int index, input int count);
+    case (load_rule(index))
       // The ready register is high for one cycle a result, and only in a handshake.
       RULE_TILES:         return count == tile_count;
       // A step leaves the form and the shift stage once each, with word_ready, as it leaves the merge stage.
       RULE_STEPS:         return count == steps;
       // The form stage loads in every busy cycle that word_ready lets through, each step's included.
       RULE_STEPS_OR_MORE: return count >= steps && count < unit_edges;
-      // Only a step that writes a word carries an overflow, so there are no more loads than beats.
-      RULE_WORDS:         return count > 0 && count <= data_beats;
+      // Each leaf record read reaches the residual registers once, in the next cycle that word_ready lets through.
+      RULE_READS:         return count == leaf_reads;
+      // Each plane leaf fetches its gradients once, a tile into slot 0 and a quadrant into its own.
+      RULE_FETCHES:       return count == slot_fetches[index - SLOT];
+      // Only a step that fills or crosses a word loads the high word, so a tile of L bits loads it L / 256 times.
+      RULE_FULL_WORDS:    return count == full_words;
       // A result is taken once and may wait in the hold registers, which keeps the gate open longer.
-      RULE_TILES_OR_MORE: return count >= tile_count && count < unit_edges;
-      // Leaf reads and gradient fetches depend on the tiles' forms, so only the parent bounds them.
-      default:            return count > 0 && count < unit_edges;
+      default:            return count >= tile_count && count < unit_edges;
     endcase
+  endfunction
+
+  // PORT REFERENCES
+  // Every tile must walk to the length in its metadata beat and fill exactly the data beats
+  // that the length asks for, and each of these counts must be nonzero, or the rules that
+  // rest on them mean nothing.
+  function automatic bit port_references();
+    bit ok;
+    ok = 1'b1;
+    leaf_reads = 0;
+    full_words = 0;
+    foreach (slot_fetches[s]) slot_fetches[s] = 0;
+    for (int tile = 0; tile < tile_count; tile++) begin
+      int         length;
+      int         walked;
+      int         reads;
+      logic [3:0] fetches;
+      if ($isunknown(tile_meta[tile])) begin
+        $display("packer gate reference: tile %0d has no metadata beat", tile);
+        return 1'b0;
+      end
+      length = int'(tile_meta[tile][10:0]);
+      walked = length;
+      reads = 0;
+      fetches = '0;
+      if (tile_meta[tile][12:11] == 2'd0) walked = walk_tile(tile, reads, fetches);
+      if (walked != length || tile_beats[tile] != (length + 255) / 256) begin
+        $display("packer gate reference: tile %0d, mode %0d, length %0d, walked %0d bits in %0d data beats",
+                 tile, tile_meta[tile][12:11], length, walked, tile_beats[tile]);
+        ok = 1'b0;
+      end
+      leaf_reads += reads;
+      full_words += length / 256;
+      for (int s = 0; s < 4; s++) slot_fetches[s] += int'(fetches[s]);
+    end
+    if (leaf_reads == 0 || full_words == 0) ok = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_fetches[s] == 0) ok = 1'b0;
+    end
+    return ok;
   endfunction
 
   // TEST PROGRAM
   initial begin
     int     drain_cycles;
     int     failures;
-    int     steps;
-    int     unit_edges;
     string  failed;
 
     void'($value$plusargs("cases_dir=%s", cases_dir));
     void'($value$plusargs("set=%s", set_name));
     if (!$value$plusargs("tiles=%d", tile_count)) tile_count = 24;
+    backpressure = $test$plusargs("backpressure");
+    void'($value$plusargs("backpressure_seed=%h", pattern));
+    if (backpressure && pattern == 32'd0) begin
+      $display("PACKER GATE CHECK FAIL: the backpressure seed must not be zero");
+      $fatal(1);
+    end
     load_tiles();
+    if (backpressure) begin
+      $display("packer gate check: backpressure, seed %08h", pattern);
+    end else begin
+      $display("packer gate check: full rate");
+    end
 
     // POWER-UP RESET
     @(core_quiet);
@@ -360,8 +523,9 @@ module zcmp_packer_gate_tb;
     end
     wait fork;
     if (meta_beats != tile_count || data_tiles != tile_count) begin
-      $display("PACKER GATE CHECK FAIL: %0d tiles in, %0d metadata beats and %0d data tiles out after %0d cycles",
+      $display("packer gate drain: %0d tiles in, %0d metadata beats and %0d data tiles out after %0d cycles",
                tile_count, meta_beats, data_tiles, drain_cycles);
+      $display("PACKER GATE CHECK FAIL: drain");
       $fatal(1);
     end
     wait_cycles(SETTLE_CYCLES);
@@ -387,6 +551,19 @@ module zcmp_packer_gate_tb;
       $display("PACKER GATE CHECK FAIL: reference gates give no usable count");
       $fatal(1);
     end
+    if (!port_references()) begin
+      $display("PACKER GATE CHECK FAIL: the tiles at the ports give no usable count");
+      $fatal(1);
+    end
+    $display("packer gate reference ports %0d leaf record reads, %0d full words, slot fetches %0d %0d %0d %0d",
+             leaf_reads, full_words, slot_fetches[0], slot_fetches[1], slot_fetches[2], slot_fetches[3]);
+
+    // The two-port buffer at 32 lanes takes a word in every cycle, so word_ready stays high there.
+    $display("packer gate reference busy packer held by word_ready for %0d cycles", held_cycles);
+    if (backpressure && LANES != 32 && held_cycles == 0) begin
+      $display("PACKER GATE CHECK FAIL: the backpressure workload held no step");
+      $fatal(1);
+    end
     if (window_cycles[WINDOW_RESET] != RESET_CYCLES - 1 || window_cycles[WINDOW_IDLE] != IDLE_CYCLES) begin
       $display("PACKER GATE CHECK FAIL: windows of %0d reset and %0d idle cycles", window_cycles[WINDOW_RESET],
                window_cycles[WINDOW_IDLE]);
@@ -401,9 +578,9 @@ module zcmp_packer_gate_tb;
       ok = unknown[i] == 0
         && edges[i][WINDOW_RESET] == window_cycles[WINDOW_RESET]
         && edges[i][WINDOW_IDLE] == 0
-        && load_ok(load_rule(i), edges[i][WINDOW_LOAD], steps, unit_edges);
+        && load_ok(i, edges[i][WINDOW_LOAD]);
       $display("packer gate %s load %0d (rule %s), idle %0d of %0d, reset %0d of %0d, unknown %0d, %s",
-               probe_name(i), edges[i][WINDOW_LOAD], rule_text(load_rule(i), steps, unit_edges),
+               probe_name(i), edges[i][WINDOW_LOAD], rule_text(i),
                edges[i][WINDOW_IDLE], window_cycles[WINDOW_IDLE],
                edges[i][WINDOW_RESET], window_cycles[WINDOW_RESET], unknown[i], ok ? "pass" : "FAIL");
       if (!ok) begin

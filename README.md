@@ -329,7 +329,7 @@ derivative into `build/zcmp32/`.
 | `make drop-check` | the own static drop at the 16 bump positions, which stands in for the derivative's sign-off drop |
 | `make GRADE=zcmp32 mutant-lockstep` | the six surviving mutants of the 32-lane draw in lockstep with the RTL under every testbench run, where no output may differ, and a control mutant, where some must |
 | `make GRADE=zcmp32 mutant-probes`, `mutant-probes-bad` | counts under every testbench run that each 32-lane survivor acts and that nothing carries it to an output, and edits and damaged logs where the counts must fail |
-| `make packer-gate-check`, `packer-gate-check-mutants`, `packer-gate-check-netlists` | the packer's clock gates held to edge counts from their enables, on the RTL, on mutant 109, where it must fail, and on both netlists |
+| `make packer-gate-check`, `packer-gate-check-mutants`, `packer-gate-check-netlists` | the packer's clock gates held to edge counts taken from the tiles at the ports, at full rate and under backpressure, on the RTL, on mutant 109 and three widened enables, where it must fail, and on both netlists |
 | `make view-corners-bad` | a view set whose FF Liberty is the SS one, which the corner order that `read-views` holds must fail |
 | `make lanes16-equiv`, `make lanes16-equiv-mutants` | the proof that the 16-lane RTL equals release 1.3's, and three altered copies that must fail it |
 
