@@ -532,3 +532,21 @@ the figure.
      - -
      - 0
      - 42,603 cells, 51.8%
+   * - `packer-gate-2 <mutant_tests.rst>`_
+     - 1ae9c62
+     - make packer-gate-check and packer-gate-check-mutants at 8, 16 and 32 lanes, packer-gate-check-netlists on all three builds, full rate and backpressure: residual, slot and high gates held to counts from the tiles at the ports; RTL and six netlists pass, the three widened enables and mutant 109 fail where they must
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `own-checks-1ae9c62 <mutant_tests.rst>`_
+     - 1ae9c62
+     - make own-checks on the routed layouts of both 16-lane grades and of zcmp32 (DEFs 702eacc6, 30e99746, b56156f2) with the new packer gate check: OWN CHECKS PASSED on all three
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
