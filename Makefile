@@ -449,3 +449,4 @@ include tools/mutant_lockstep.mk
 include tools/packer_gate.mk
 include tools/mutant_probes.mk
 include tools/range_proofs.mk
+include tools/issue_gate_proofs.mk

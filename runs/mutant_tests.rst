@@ -278,6 +278,8 @@ does not, because the slot holds after a tile ends. The kinds, selects and
 ``operand_slot`` that follow it are read only in the start cycle of the
 next tile, where the operand and coefficient registers take the start
 operands and ``operand_valid`` is low.
+This is now proved on the issue stage for every input sequence, from any
+common start state, in the section on the issue gate proof below.
 
 Output gate (97). The enable is registered from the occupancy of the cycle
 before, so a cycle with the gate shut follows a cycle with no packer stage,
@@ -367,6 +369,8 @@ Gate check, RTL                                          pass, 31 of 31 reset ed
 Gate check, mutant 97                                    fail at ``u_back.u_output_gate``, 512 of 512
                                                          idle edges
 Gate check, mutant 23                                    fail at the issue gate, 0 of 31 reset edges
+Issue gate proof, mutant 23                              all ten tasks pass, the copy that also keeps
+                                                         ``operand_valid`` through a reset fails
 Counter proofs                                           both proofs and covers pass, both tasks without
                                                          their assumption fail
 ``range_edges``, mutants 29 and 30                       pass, so both survive
@@ -529,6 +533,106 @@ main testbench, 0.7 s for the rate testbench, of which ``range_edges`` took
 0.04 s). ``make rate-bench GRADE=zcmp32`` passes in the simulator, and
 ``range_edges`` also passes there at 8 and 16 lanes.
 
+The issue gate proof
+~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=zcmp32 proof-issue-gate`` proves the reason for mutant 23 by
+k-induction in SymbiYosys (``smtbmc yices``, ``read_slang``).
+``formal/issue_gate_miter.sv`` holds ``zcmp_issue`` at 32 lanes beside a copy
+that the mutant's ``sed`` from ``tools/mutant_lockstep.mk`` writes, with the
+module renamed. Each copy drives its own unit, operand and coefficient gates
+of the eight lane groups from its own enables, wired as in
+``zcmp_evaluator.sv``, so its operand and coefficient registers see the
+clocks they have in the block. Every gate is the RTL wrapper with the
+``ICGx1_ASAP7_75t_R`` latch model, and a solver step is half a ``clk``
+period, as in the counter proof.
+
+Everything outside the issue stage and these gates is cut off. The front,
+the coefficient unit, the node stack, the sequencer and the lanes become
+inputs that both copies share and that are free in every cycle (the tile
+offer, the pixel banks, the node record write port, the node stack's read
+data, both decisions, ``room_next``, ``reset_logic`` and ``scan_en``). The
+only assumptions are these:
+
+- Both copies start from the same arbitrary state, in every register and
+  latch of the issue stage and its gates. From different states even two
+  copies of the RTL differ, because the record, select and operand
+  registers have no reset.
+- Every input changes only with a rising ``clk`` edge, because each comes
+  from a ``clk`` flop of the block.
+
+No reset length is assumed, so the claims also hold for single-cycle
+resets, and ``scan_en`` may be high in any cycle. The miter asserts in every
+cycle from the start state:
+
+- equal control outputs, which are ``tile_accept``, ``tile_start``,
+  ``tile_pending``, ``issue_fire``, ``operand_valid``, the node stack read
+  port and the five gate enables of every lane group
+- where ``operand_valid`` is high, an equal descriptor (``operand_slot``,
+  ``operand_tag``, ``operand_bank``, ``operand_force``) and equal operands of
+  the lane group (``lane_pixel``, anchor, both gradients, origin sum and
+  ``group_available``)
+
+The descriptor and the operands do differ while ``operand_valid`` is low,
+during a reset and after it. A reset that meets the mutant's shut gate
+leaves the mutant's slot, kinds, selects and descriptor as they were, and
+the operand and coefficient registers, whose gates a reset opens, load
+other pixels. The difference ends with the first operands of the next
+tile. By our reading of ``zcmp_sequencer.sv``, the sequencer clears
+``prediction_valid_q`` and ``check_valid_q`` in the same reset and uses the
+lane flags and the descriptor only behind them.
+
+The helper invariants are asserted in every task, not assumed:
+
+- Registers that the mutant cannot reach are equal (the schedule flags,
+  the pending and current tile, the records, the gate enables and the
+  latches of every gate but the issue gate).
+- The mutant's issue gate enable and latch imply the original's, and they
+  differ only with every schedule flag low.
+- ``slot_q``, ``start_group_q``, the start selects and ``operand_tag``,
+  ``operand_bank`` and ``operand_force`` differ only at idle, with no tile
+  open, no fire and ``operand_valid`` low.
+- The kinds, the record and pixel selects, ``operand_slot`` and the operand
+  and coefficient registers differ only at idle or in the cycle after a
+  tile start, in which every lane group takes the start operands.
+
+One task with all 32 lanes did not finish. With Yices its induction passed
+at depth 6 after 15 minutes, but the base case was still at step 4 after
+20 minutes, and ABC's pdr timed out on single outputs. The pixel registers
+are the hard part, and those of one lane group take about a minute. The target
+therefore runs one task for the schedule and one for each lane group, at
+depth 3 (one and a half cycles). Each task asserts all the schedule
+invariants itself, so no task relies on another.
+
+=========================  =====  ==============================  ===========
+Task                       Mode   Result                          Time
+=========================  =====  ==============================  ===========
+``control``                prove  PASS                            34 s
+``group0`` to ``group7``   prove  PASS, each                      63 to 104 s
+``reach``                  cover  PASS, both covers, steps 3, 7   87 s
+``bad``                    prove  FAIL at step 1, as required     27 s
+=========================  =====  ==============================  ===========
+
+The whole target took 764 s in one call, one task after another. The cover
+task reaches a reset edge that the original's issue gate passes and the
+mutant's does not, with the mutant's ``slot_q`` away from 0, two edges after
+power-up, and the first valid operands of a tile that started from such a
+slot. The operand claims are therefore met where the mutant acts.
+
+``make GRADE=zcmp32 proof-issue-gate-bad`` runs the schedule task on a copy
+with mutant 23 whose ``operand_valid`` also keeps its value in a reset
+(``operand_valid <= operand_valid;``), a register that the sequencer reads
+after every reset. The target passes only if that task fails on the output
+equality. It fails at step 1, where a reset meets ``operand_valid`` high,
+on the helper for ``operand_valid`` and on the output equality::
+
+   summary:   failed assertion issue_gate_top.u_miter._witness_.check_6355 at issue_gate_miter.sv:327.5-327.65 step 1
+   summary:   failed assertion issue_gate_top.u_miter._witness_.check_6872 at issue_gate_miter.sv:455.5-455.28 step 1
+
+To see the target fail, we gave it a copy whose ``available_q`` takes the
+start value only while the kind is not a quadrant. The schedule task does
+not read that register and passed, so the target failed.
+
 Sign-off
 ~~~~~~~~
 
@@ -549,6 +653,13 @@ Open points
   availability with the flags of the same operands.
 - The probes show that no case that would carry 97 or 109 to an output
   occurs in the 17 runs, not that none can occur.
+- For 23 the proof stops at the issue stage's ports. That the lanes and the
+  sequencer use the operands and the descriptor only behind
+  ``operand_valid`` was read from ``zcmp_lane.sv`` and
+  ``zcmp_sequencer.sv`` and is backed by the lockstep runs. The lane group
+  gates of the miter copy the wiring of ``zcmp_evaluator.sv`` rather than
+  read it, and two copies that power up in different states are not
+  covered.
 - Where mutants 29 and 30 act (which call, which term) was read by hand
   from the sign-off's netlist, whose internal names are lost.
 - The packer gate check still holds the pixel gate between the step count

@@ -22,7 +22,7 @@ endef
 # $(1) file, $(2) sed expression, $(3) mutated copy. The copy must differ from the file in exactly one line.
 define mutate
 	@mkdir -p $(dir $(3))
-	sed -e "$(2)" $(1) > $(3)
+	sed -e "$(2)" $(1) > $(3) || { rm -f $(3); exit 1; }
 	@removed=$$(diff $(1) $(3) | grep -c '^<' || true); added=$$(diff $(1) $(3) | grep -c '^>' || true); \
 	  [ "$$removed" = 1 ] && [ "$$added" = 1 ] || { echo "$(3): sed changed $$removed lines, not one"; rm -f $(3); exit 1; }
 endef
