@@ -285,7 +285,7 @@ through detailed placement with an equivalence proof of its netlist,
 `signoff run --early` on the placed DEF, the floorplan rules check, the
 four-state reset check, the rate testbench at 16 lanes, the gate-activity check with its two mutants, the
 register gate check on the RTL and on the enable of release 1.0, the
-counter-clear proofs, and for the 1.1 GHz grade the flow through detailed
+counter-clear proofs, the range-check proofs, the packer gate check with its mutants at 16 and 32 lanes, the issue gate proof, and for the 1.1 GHz grade the flow through detailed
 placement with its equivalence proof, `signoff run signoff/zcmp_fast.toml
 --early` and the floorplan rules check. It prints `N passed, N failed`.
 
