@@ -450,3 +450,4 @@ include tools/packer_gate.mk
 include tools/mutant_probes.mk
 include tools/range_proofs.mk
 include tools/issue_gate_proofs.mk
+include tools/back_gate_proofs.mk

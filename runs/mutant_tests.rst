@@ -224,7 +224,8 @@ Number  File, line                 Mutant                                    Why
 23      ``zcmp_issue.sv:225``      issue gate not forced open in reset       only ``slot_q`` keeps a stale value,
                                                                              and it is rewritten before use
 97      ``zcmp_back.sv:65``        output stage gate always open             every register behind the gate
-                                                                             holds in the extra cycles
+                                                                             holds in the extra cycles, proved
+                                                                             below for all outputs
 109     ``zcmp_packer.sv:1070``    packer step gate always open              the extra loads only write step data
                                                                              that is marked invalid
 11      ``zcmp_counters.sv:26``    counter 0's ``clear_pending`` resets to   equal under the minimum reset
@@ -284,7 +285,10 @@ common start state, in the section on the issue gate proof below.
 Output gate (97). The enable is registered from the occupancy of the cycle
 before, so a cycle with the gate shut follows a cycle with no packer stage,
 FIFO entry or skid entry valid. No word or metadata write can arrive in
-it, and every register behind the gate then loads its own value.
+it, and every register behind the gate then loads its own value. The one
+exception is the first edge of a reset at idle, where the mutant clears the
+pointers and the tile number one edge before the RTL does. The proof below
+shows that the outputs of ``zcmp_back`` stay equal in every reachable state.
 
 Step gate (109). Extra loads of the step registers matter only while
 ``word_ready`` is low with a step held. At 32 lanes the output buffer
@@ -292,10 +296,102 @@ writes its input head into the register files in every cycle that it is
 not bypassed, so the input skid buffer never fills and ``word_ready`` is low
 only in the cycle after a core reset, when the packer is empty. The extra
 loads then fall in cycles without a step, and the step data is read only
-behind ``s2_valid``.
+behind ``s2_valid``. This reason is not proved. The proof that we tried is
+described below and did not finish.
 
 Counter flag (11). ``zcmp_counters`` has no lane parameter, and the two
 proofs of the previous section hold unchanged. We ran them again.
+
+Proof of the back end gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make proof-back-gates`` (``tools/back_gate_proofs.mk``) proves mutant 97
+in SymbiYosys with the ``smtbmc yices`` engine. ``formal/back_gate_miter.sv``
+holds the RTL ``zcmp_back`` at 32 lanes and a copy made by the mutant's
+``sed`` edit, with shared inputs, and asserts at every solver step that all
+16 outputs of the two are equal, bit for bit, valid or not. The miter runs in
+multiclock mode with two solver steps a ``clk`` period, so the clock-gate
+latches of ``ICGx1_ASAP7_75t_R`` act as they do in simulation.
+
+We made two cuts:
+
+- The mutant leaves the packer unchanged, so the copy's packer is a stand-in
+  (``formal/back_gate_shadow.sv``) that repeats the outputs of the RTL's
+  packer. The miter asserts at every step that the stand-in sees the same
+  inputs as that packer, including ``word_ready``, ``word_ready_next``,
+  ``word_released`` and ``meta_released`` from the copy's own output buffer.
+- The four ``zcmp_regfile_128x64`` of the output buffer and the
+  ``zcmp_sram_256x32`` of the metadata FIFO are replaced, with their port
+  clock gates and macro models, by stand-ins with free read data
+  (``formal/back_gate_memories.sv``). The read data of each memory is assumed
+  equal in both copies, which amounts to one shared free input. The miter
+  asserts that both copies give each memory the same enables at every step,
+  and the same address, write data and mask whenever the model would use
+  them.
+
+The assumptions are these:
+
+- ``scan_en`` is 0, as in function mode.
+- Both copies start from one arbitrary state, with every register and latch
+  equal, as two simulations of one power-up would.
+- The run starts in a core reset, so ``reset_logic`` is high at the first two
+  edges. After that ``reset_logic`` never stays high for a single cycle, which
+  the reset pulse proof above shows for the synchronizer under the minimum
+  reset length.
+- Every other input is free at every step. This covers the tile result, the
+  pixel banks, the node and leaf read data, the grant, both output readys,
+  and ``reset_ports``, which is not tied to ``reset_logic``. No valid/ready
+  rule is assumed.
+
+For the induction the miter also asserts that every register of the output
+stage is equal in both copies. The output buffer's pointers and the metadata
+FIFO's pointers and tile number are the exception, and they may differ only
+in the cycle after the first edge of a reset that found the RTL's gate shut.
+It further asserts that the mutant's enable is 1 from the first edge on, and
+that while the RTL's enable is 0 the buffer, the FIFO, both port skid buffers
+and the packer's merge and tail stages are empty. Each of these is proved
+with the outputs.
+
+=================  ==========================  ================================  ========
+Task               Mode                        Result                            Time
+=================  ==========================  ================================  ========
+``output``         prove, depth 10 (5 cycles)  PASS, basecase and induction      60 s
+``output_reach``   cover, depth 40             both covers, steps 21 and 25      12.6 min
+``output_bad``     prove, depth 24             FAIL, output assertion, step 21   21.7 min
+=================  ==========================  ================================  ========
+
+The cover task reaches an edge that the mutant's gate passes and the RTL's
+does not, after a word that the packer wrote since the reset has left the
+data port, and a cycle in which the two copies' buffer pointers differ. For
+``make proof-back-gates-bad`` the copy drops ``meta_busy`` from the enable, so
+the gate stays shut while only the metadata FIFO holds entries. The base case
+runs on with ``--keep-going``, and the target fails unless the output
+assertion is among the failures::
+
+   summary:   failed assertion back_gate_top.u_miter._witness_.check_2077 at back_gate_miter.sv:238.7-238.39 step 5
+   summary:   failed assertion back_gate_top.u_miter._witness_.check_2063 at back_gate_miter.sv:164.5-164.33 step 21
+
+Line 238 is the mutant's enable and line 164 the output assertion. The
+memory and packer input assertions fail at step 21 as well.
+
+For mutant 109 the same miter with ``STEP_GATE`` defined (task ``step`` of
+``formal/back_gates.sby``) holds two whole copies of ``zcmp_back``, because the
+mutant sits in the packer. Its invariants allow the shift stage registers to
+differ while ``s2_valid`` is low, the merge stage registers while ``s3_valid``
+is low, ``high_word`` unless the merge stage holds an emitting step, the tail
+length and mode while ``tail_valid`` is low, and the accumulator unless the
+next step to reach the merge stage is a tile's first. It also asserts that
+``word_ready`` is the inverse of the reset sampled at the last edge and that
+each packer enable register equals its load condition. The base case passes
+at depth 8, but four cycles from the start cover only the reset and the
+first cycles after it, so this shows nothing about the mutant. Two earlier
+versions failed the induction on unreachable states, in 3 and 24 minutes,
+and we added the condition on ``high_word`` and the enable invariants after
+them. The last version had not finished step 5 of the induction after 40
+minutes, and with z3 in non-incremental mode the base case took 28 s but the
+induction stalled at step 3. The solver has to show the two packers' data
+paths (the 256-bit step, the funnel shift and the accumulator) equal at every
+step, and that is where it spends its time. No target runs this task.
 
 What we ran
 ~~~~~~~~~~~
@@ -343,6 +439,8 @@ All runs are at 32 lanes in Verilator unless the table says otherwise.
   ``ZCMP_LANES=32``, on the RTL and with each of the two ``sed`` edits of
   the gate check section, which are mutants 97 and 23.
 - ``make proof-clear-pending proof-clear-pending-bad``.
+- ``make GRADE=zcmp32 proof-back-gates proof-back-gates-bad``, and the task
+  ``step`` of ``formal/back_gates.sby`` by hand.
 - The new run on the sign-off's mutated netlist, as the sign-off builds it,
   with mutants 29 and 30 switched on.
 
@@ -373,6 +471,10 @@ Issue gate proof, mutant 23                              all ten tasks pass, the
                                                          ``operand_valid`` through a reset fails
 Counter proofs                                           both proofs and covers pass, both tasks without
                                                          their assumption fail
+Proof, mutant 97                                         every output equal, k-induction passes, cover
+                                                         reached, the bad copy fails on the outputs
+Proof, mutant 109                                        base case passes at depth 8, induction did not
+                                                         finish
 ``range_edges``, mutants 29 and 30                       pass, so both survive
 =======================================================  ==============================================
 
@@ -651,8 +753,13 @@ Open points
   gradients, the capture of each quadrant's own record from the pixels
   that the issue stage later selects, and the sequencer's AND of each
   availability with the flags of the same operands.
-- The probes show that no case that would carry 97 or 109 to an output
-  occurs in the 17 runs, not that none can occur.
+- Mutant 97 is proved to change no output of ``zcmp_back`` only from a
+  state in which both copies are equal when the first core reset reaches the
+  logic, and under the assumptions listed with the proof. The packer and the
+  memories are cut as described there.
+- For mutant 109 the probes show that no case that would carry it to an
+  output occurs in the 17 runs, not that none can occur. Its proof did not
+  finish, and the reason above rests on reading, lockstep and probes.
 - For 23 the proof stops at the issue stage's ports. That the lanes and the
   sequencer use the operands and the descriptor only behind
   ``operand_valid`` was read from ``zcmp_lane.sv`` and
