@@ -550,3 +550,30 @@ the figure.
      - -
      - -
      - -
+   * - `issue-gate-proof-1 <mutant_tests.rst>`_
+     - 76952a7
+     - make GRADE=zcmp32 -j4 proof-issue-gate proof-issue-gate-bad: mutant 23 keeps the issue stage's control outputs and valid operands equal, ten k-induction tasks pass in 4.5 min; the copy that keeps operand_valid through a reset fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `zcmp32-signoff-4 <release_1_4.rst>`_
+     - 377b0b3
+     - make signoff-zcmp32 from a fresh clone: SIGNOFF OPEN, 27 passed, record compared (20 of 20), power and ir pending on the limits' fakeram7_64x256, every own check passes (packer gate check from the tiles, under backpressure), DEF b56156f2
+     - +19.9
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 59,883 cells, 51.8%
+   * - `back-gate-proof-1 <mutant_tests.rst>`_
+     - 1ceb618
+     - make GRADE=zcmp32 proof-back-gates proof-back-gates-bad: mutant 97 keeps all 16 outputs of the back end equal (k-induction, depth 10, 1 min), cover reached; the copy without meta_busy in the enable fails on the outputs; the step gate miter for 109 did not finish its induction (40 min, stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -347,6 +347,14 @@ layout byte for byte (b56156f2), compared the record (20 of 20 items), gave
 the same 93 figures apart from the simulator's run time, and ended SIGNOFF
 OPEN with 27 passed and power and ir open. Every own check passed.
 
+Run zcmp32-signoff-4 repeated it in a fresh clone of commit 377b0b3, where
+the packer gate check takes the residual, slot and high counts from the
+tiles at the ports and runs a second time under backpressure (run
+packer-gate-2). The layout (b56156f2), the record (20 of 20 items) and the
+verdict (SIGNOFF OPEN, 27 passed, power and ir open) were the same, and
+every own check passed. The 16-lane grades' own checks passed with the new
+packer gate check on their unchanged layouts (run own-checks-1ae9c62).
+
 Both 16-lane grades were signed off once more after the new own checks,
 in fresh clones of commit da7e3ea: run signoff-14 (``make signoff``) gave
 SIGNOFF PASS with 29 checks and signoff-fast-3 (``make signoff-fast``) with
@@ -424,10 +432,16 @@ What is open
 - Six mutants of the 32-lane draw survive, none of them caught at the
   ports. ``make GRADE=zcmp32 mutant-lockstep`` shows that none changes an
   output in any testbench run, and ``mutant-probes`` that each is reached.
-  Own checks that read internal clocks catch three of them (23, 97, 109),
-  and the counter flag (11) is proved. For 29 and 30 the arithmetic is
-  proved on the coefficient unit and lanes (``make proof-range-mutants``),
-  and the rest of the reason on the lockstep and probe runs.
+  Own checks that read internal clocks catch three of them (23, 97, 109).
+  Proofs now cover four: the counter flag (11), the output gate (97, every
+  output of the back end, ``make GRADE=zcmp32 proof-back-gates``), the issue
+  gate (23, the issue stage's control outputs and valid operands, ``make
+  GRADE=zcmp32 proof-issue-gate``) and, for 29 and 30, the arithmetic on
+  the coefficient unit and lanes (``make proof-range-mutants``). The step
+  gate miter (109) did not finish its induction, so that reason rests on
+  reading and on the lockstep, probe and packer gate runs, as does the
+  wiring behind 29 and 30 and the consumers' use of the issue stage's
+  operands only while valid.
 - Utilization is 51.8%, within 54% +- 4 but not at the plan's 54%: the core
   for 54% stopped the clock tree stage on a staging macro's clock lead (run
   zcmp32-2), and the two loosenings tried there were dropped.
