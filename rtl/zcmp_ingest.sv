@@ -25,7 +25,7 @@ module zcmp_ingest (
   // EVENTS AND STATUS
   output logic         tile_committed,
   output logic         tile_dropped,
-  output logic         holds_beats,          // a beat of an uncommitted tile is inside
+  output logic         holds_beats,          // a beat of an uncommitted tile is taken or inside
   output logic         wake                  // the unit needs the edge after next
 );
 
@@ -142,9 +142,15 @@ module zcmp_ingest (
   assign ready_next = ~full_next & ~((occupied == 5'd15) & commit_possible);
 
   // STATUS
-  assign holds_beats = beat_valid | (beat_count != 3'd0);
+  // A tile is held from the handshake of its first beat, so the beat at the port counts at the
+  // edge that takes it, as the output side counts a transfer at its own edge. Beats discarded
+  // after a long tile belong to no tile and never count.
+  logic port_take;
+
+  assign port_take = s_axis_tile_tvalid & ready;
+  assign holds_beats = (port_take & ~discard_next) | (take_beat & ~discard) | (beat_count != 3'd0);
   // A beat taken at the coming edge is written at the edge after, and its event pulses fall at
   // the one after that, so the unit clock follows the handshake by two edges.
-  assign wake = (s_axis_tile_tvalid & ready) | beat_valid;
+  assign wake = port_take | beat_valid;
 
 endmodule

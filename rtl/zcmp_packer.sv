@@ -430,6 +430,31 @@ module zcmp_packer #(
     assign finishing = step_go & step_final & ~needs_end;
   end
 
+  // FORM STAGE REGISTERS
+  // Declared here, since the gradient fetch looks at the form stage.
+  logic [255:0] step_pixels;
+  logic         d1_valid;
+  logic         d1_read_arrive;
+  logic [255:0] d1_pixels;
+  logic         d1_kind_tile;
+  logic         d1_kind_quadrant;
+  logic         d1_kind_pair;
+  logic         d1_kind_raw;
+  logic [1:0]   d1_quadrant;
+  logic         d1_half;
+  logic         d1_leaf_plane;
+  logic [1:0]   d1_first_form;
+  logic [1:0]   d1_second_form;
+  logic [2:0]   d1_first_shift;
+  logic [8:0]   d1_second_shift;
+  logic [2:0]   d1_read_position;
+  logic [7:0]   d1_offset;
+  logic         d1_emit;
+  logic         d1_last;
+  logic         d1_first;
+  logic [10:0]  d1_length;
+  logic [1:0]   d1_mode;
+
   // GRADIENT FETCH
   /* verilator lint_off UNDRIVEN */
   logic [1:0] fetch_slot;
@@ -465,8 +490,18 @@ module zcmp_packer #(
     logic [1:0] fetch_slot_next;
     logic [1:0] fetch_tag_next;
     logic       fetch_split_next;
+    logic [3:0] slot_in_use;
 
     assign step_free = ~leaf_plane | have[quadrant];
+
+    // The form stage reads a plane step's slot in the cycle in which the step advances, so a
+    // slot is not fetched into while a plane step waits there to read it. That step can only be
+    // the last tile's, since within a tile a slot is fetched once, before its step.
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        slot_in_use[s] = d1_valid & ~word_ready & d1_leaf_plane & (d1_quadrant == 2'(s));
+      end
+    end
 
     always_comb begin
       need_next = handshake ? need_in : need;
@@ -476,7 +511,7 @@ module zcmp_packer #(
       end else if (node_pack_grant) begin
         have_next[fetch_slot] = 1'b1;
       end
-      fetch_wanted_next = need_next & ~have_next;
+      fetch_wanted_next = need_next & ~have_next & ~slot_in_use;
       fetch_slot_next = 2'd0;
       for (int s = 3; s >= 0; s--) begin
         if (fetch_wanted_next[s]) begin
@@ -723,29 +758,6 @@ module zcmp_packer #(
   end
 
   // FORM STAGE REGISTERS
-  logic [255:0] step_pixels;
-  logic         d1_valid;
-  logic         d1_read_arrive;
-  logic [255:0] d1_pixels;
-  logic         d1_kind_tile;
-  logic         d1_kind_quadrant;
-  logic         d1_kind_pair;
-  logic         d1_kind_raw;
-  logic [1:0]   d1_quadrant;
-  logic         d1_half;
-  logic         d1_leaf_plane;
-  logic [1:0]   d1_first_form;
-  logic [1:0]   d1_second_form;
-  logic [2:0]   d1_first_shift;
-  logic [8:0]   d1_second_shift;
-  logic [2:0]   d1_read_position;
-  logic [7:0]   d1_offset;
-  logic         d1_emit;
-  logic         d1_last;
-  logic         d1_first;
-  logic [10:0]  d1_length;
-  logic [1:0]   d1_mode;
-
   always_ff @(posedge unit_clk) begin
     if (reset_logic) begin
       d1_valid <= 1'b0;
