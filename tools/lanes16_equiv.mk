@@ -1,11 +1,11 @@
-# Equivalence of the 16-lane RTL with that of release 1.3. It takes EQUIV_LIBS and MACRO_MASTERS
+# Equivalence of the 16-lane RTL with that of release 1.5. It takes EQUIV_LIBS and MACRO_MASTERS
 # from the top Makefile, so it is read after tools/equiv.mk:
 #   make -f Makefile -f tools/lanes16_equiv.mk lanes16-equiv BUILD=folder
 
 ifndef LANES16_EQUIV_MK
 LANES16_EQUIV_MK := 1
 
-LANES16_BASE    ?= b3d0253
+LANES16_BASE    ?= 7e85868
 LANES16_RTL     ?= rtl
 LANES16_DIR     ?= $(BUILD)/lanes16_equiv
 LANES16_WALL    ?= 1800

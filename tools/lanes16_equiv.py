@@ -82,7 +82,7 @@ def compare_registers(base_json, current_json, base_rtl, current_rtl, out_file):
         lines.append(f"same {register['width']} {register['names'][0]}")
         if (match["width"], match["kind"]) != (register["width"], register["kind"]):
             problems.append(f"{register['names'][0]} is {match['width']} bits {match['kind']} in "
-                            f"release 1.3 and {register['width']} bits {register['kind']} now")
+                            f"release 1.5 and {register['width']} bits {register['kind']} now")
 
     # Names that differ only by a generate block of one release
     unpaired_base = [register for register in base if id(register) not in paired]
@@ -104,7 +104,7 @@ def compare_registers(base_json, current_json, base_rtl, current_rtl, out_file):
             problems.append(f"{register['names'][0]} changed width from {match['width']} bits")
     for register in base:
         if id(register) not in paired:
-            problems.append(f"{register['names'][0]} ({register['width']} bits) is only in release 1.3")
+            problems.append(f"{register['names'][0]} ({register['width']} bits) is only in release 1.5")
 
     with open(out_file, "w") as out:
         out.write("".join(line + "\n" for line in sorted(lines)))
@@ -113,7 +113,7 @@ def compare_registers(base_json, current_json, base_rtl, current_rtl, out_file):
     words = len(current)
     bits = sum(register["width"] for register in current)
     print(f"registers: {words} words and {bits} bits in the current RTL, {len(base)} words and "
-          f"{sum(register['width'] for register in base)} bits in release 1.3, "
+          f"{sum(register['width'] for register in base)} bits in release 1.5, "
           f"{words - len(unpaired_current)} by the same name, "
           f"{renamed} renamed by a generate block")
     for problem in problems[:20]:

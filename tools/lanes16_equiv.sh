@@ -44,7 +44,7 @@ if [ "$current_rtl" = "$repo/rtl" ]; then
   echo "current: rtl/ of $(git -C "$repo" rev-parse --short HEAD) with $(git -C "$repo" status --porcelain -- rtl | wc -l) files changed in the work tree"
 fi
 
-# RELEASE 1.3
+# RELEASE 1.5
 git -C "$repo" archive "$base" rtl | tar -x -C "$work/base" || fail "git archive of $base"
 base_files=("$work/base/rtl"/*.sv)
 [ -f "${base_files[0]}" ] || fail "commit $base holds no rtl/*.sv"
