@@ -60,7 +60,7 @@ Streams
 The memory writer must drain both output streams. Holding one stream stops
 the other once the held stream's buffer is full (ZCMP interface, Buffers
 between the two outputs). At 16 lanes a tile takes at most 12 cycles and a
-one-leaf tile 8, with outputs always ready.
+compressed one-leaf tile 8, with outputs always ready.
 
 Port budgets
 ------------

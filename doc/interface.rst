@@ -87,8 +87,10 @@ every reset and after the end of every tile.
 the next beat belongs to. It is low during a core reset and in the cycle
 after the core logic leaves reset, and otherwise only while the 16 staging
 slots are full or about to be, counting a tile whose eighth beat may be in
-flight. With outputs always ready, a stream of one-leaf tiles is taken with
-no wait, at 8 cycles a tile.
+flight. With outputs always ready, a stream of compressed one-leaf tiles is
+taken with no wait, at 8 cycles a tile. At 16 lanes one-leaf tiles sent raw
+leave more slowly (Compressed output), and ``s_axis_tile_tready`` falls once
+staging fills.
 
 Compressed output
 -----------------
@@ -100,7 +102,9 @@ word are 0. Like ``tdata``, ``tlast`` is defined only while ``tvalid`` is
 high, and after a power-up reset it may be unknown until the first word.
 
 With outputs always ready, a tile that splits every quadrant leaves every 12
-cycles at 16 lanes and a one-leaf tile every 8. Under backpressure through
+cycles at 16 lanes and a compressed one-leaf tile every 8. One-leaf tiles
+sent raw leave at 8.67 cycles a tile at 16 lanes, with the output buffer
+empty, and every 8 at 32 lanes. Under backpressure through
 the output buffer the data stream can fall to one word every two cycles.
 Both speed grades have the same cycle counts and latencies, so a worst tile
 takes 12 ns at 1.0 GHz and 10.9 ns at 1.1 GHz.
@@ -147,9 +151,12 @@ OKAY. Reads and writes are independent, and one of each can be outstanding.
 - AW and W may arrive in either order or together. A write takes effect at
   the edge of the later of its two handshakes (its commit edge), and
   ``bvalid`` is high from the next cycle until the B handshake.
-- A ready may wait for its valid. With nothing outstanding and no reset
-  active, the slave takes an AW, W or AR by the second ``s_axil_aclk`` edge
-  after its valid rises.
+- A ready may wait for its valid. With no reset active, the slave takes an
+  AR by the second ``s_axil_aclk`` edge after its valid rises if no read is
+  outstanding, and an AW or W if no write is outstanding or if it is the
+  second half of a write. The readys of each direction depend on that
+  direction alone, so an outstanding read does not delay a write, nor the
+  reverse.
 - From the AW handshake ``awready``, and from the W handshake ``wready``,
   stays low until after the B handshake, so no part of the next write is
   taken on or before the B handshake edge.
@@ -170,7 +177,7 @@ Offset  Name           Access  Reset value  Reset by            Content
 0x000   ID             RO      0x5A43_00LL                      LL = ``LANES`` (0x5A43_0010 at 16
                                                                 lanes)
 0x004   CONTROL        RW      0x0000_0000  ``s_axil_aresetn``  [0] ``force_raw``, other bits read 0
-0x008   STATUS         RO      0x0000_0001  ``rst_n``           [0] idle
+0x008   STATUS         RO      0x0000_0001  ``rst_n``           [0] idle, other bits read 0
 0x00C   COUNTER_CLEAR  WO                                       Writing 1 to bit n clears counter n:
                                                                 0 TILES_IN, 1 TILES_OUT, 2
                                                                 RAW_TILES, 3 DROPPED_TILES, 4
@@ -200,7 +207,8 @@ STATUS.idle is 1 when the block holds no tile. A tile is held from the
 transfer of its first beat until its last word and its metadata beat have
 both been taken. A dropped tile is held until the beat that ends it, and
 beats discarded after a long tile belong to no tile. The bit follows this
-state within 3 ``clk`` cycles.
+state within 3 ``clk`` cycles. A tile whose ``tlast`` comes on its first beat
+is held for no whole cycle, and STATUS.idle may show it as held or not.
 
 Resets
 ------
@@ -228,12 +236,13 @@ edge later.
   has accepted, with its B or R response. A write with
   only one of AW and W taken waits, with the other ready low, until the
   core reset ends, and then completes normally. CONTROL keeps its value.
-- A read taken while the core reset takes effect returns either the value
-  before the reset or the reset value.
+- A read taken while the core reset takes effect, which is an AR handshake
+  from edge 1 to the last AR that the slave takes before it closes, returns
+  either the value before the reset or the reset value.
 - After ``rst_n`` rises, ``s_axis_tile_tready`` rises at edge 4, so the
-  first beat can be taken at edge 5. No AXI4-Lite handshake is taken before
-  edge 4, and the slave takes transfers again within four ``s_axil_aclk``
-  cycles of it. The ingest starts at beat 1, and both outputs restart at a
+  first beat can be taken at edge 5. No AW, W or AR handshake is taken
+  before edge 4, and the slave takes transfers again within four
+  ``s_axil_aclk`` cycles of it. The ingest starts at beat 1, and both outputs restart at a
   tile boundary with sequence 0. STATUS reads 1 and the counters 0.
 - A tile cut by the reset, whose sender completes it afterwards, reaches the
   block as a short tile ending at its ``tlast`` and is dropped and counted.
@@ -250,8 +259,9 @@ edge later.
   applied in full.
 - The core is not disturbed: tiles in flight complete, the streams go on
   and the counters keep counting.
-- After ``s_axil_aresetn`` rises, no transfer is taken before edge 5, and
-  the slave then takes transfers as at any other time.
+- After ``s_axil_aresetn`` rises, no transfer is taken before edge 5. A
+  valid that is already high is taken at edge 5, and the slave then takes
+  transfers as at any other time.
 
 Both resets together act as each alone, and they may be released in either
 order. While ``rst_n`` is still low, the AXI4-Lite slave takes nothing after
@@ -288,8 +298,13 @@ Where requests meet
    * - When a clear applies
      - A data word or metadata beat taken at its port up to the first ``clk``
        edge after the commit edge is cleared with the count, and one taken
-       from the second edge on is counted. A read whose AR handshake comes
-       after the B handshake
+       from the second edge on is counted. A ``tlast`` beat (or the eighth
+       beat of a long tile) taken up to the commit edge is cleared from
+       TILES_IN or DROPPED_TILES, and one taken from the next edge on is
+       counted. A raw tile whose first beat is taken after the B handshake is
+       counted in RAW_TILES, one whose metadata beat was taken before the
+       write's first handshake is cleared, and one in between may be either.
+       A read whose AR handshake comes after the B handshake
        returns the cleared count plus the events counted since. A read whose
        AR handshake is on or before the B handshake edge may return the count
        from before the clear
