@@ -14,7 +14,8 @@ import zcmp_model as model  # noqa: E402
 SCRIPT = "model/gen_vectors.py"
 DEFAULT_OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SET_NAMES = ("directed", "forced", "random", "worst", "split", "ingest", "scene",
-             "rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw", "rate_ranges")
+             "rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw", "rate_ranges",
+             "rate_plane_q3")
 FORCED_SETS = ("forced", "rate_raw")
 FAR_PLANE = model.PIXEL_MASK
 
@@ -643,6 +644,25 @@ def rate_range_tiles():
     return results
 
 
+def rate_plane_q3_tiles():
+    # Q3 is a plane leaf with new gradients in every tile. In even tiles Q0 to Q2 split into
+    # 2x2 nodes, so that Q3 is the only plane quadrant, and in odd tiles each of them is a
+    # constant leaf, a plane leaf or split.
+    rng = random.Random(0x2C16)
+    pair_forms = ["".join(forms) for forms in itertools.product("CPL", repeat=4)]
+    results = []
+    for index in range(96):
+        while True:
+            if index % 2 == 0:
+                forms = [rng.choice(pair_forms) for _ in range(3)]
+            else:
+                forms = [rng.choice(["C", "P", rng.choice(pair_forms)]) for _ in range(3)]
+            if 1 + sum(quadrant_bits(form) for form in forms) + quadrant_bits("P") <= 1022:
+                break
+        results.append(tile_of_forms(f"rate_plane_q3_{index}", forms + ["P"], rng))
+    return results
+
+
 # DEPTH SCENE
 def inside(polygon, x, y):
     # Convex polygon in either winding.
@@ -748,6 +768,7 @@ def build_sets():
         "rate_random": rate_random_tiles(),
         "rate_raw": rate_raw_tiles(),
         "rate_ranges": rate_range_tiles(),
+        "rate_plane_q3": rate_plane_q3_tiles(),
     }
 
 
@@ -782,7 +803,7 @@ def write_sets(sets, output):
 
 
 def summary(sets):
-    lines = [f"{'set':11} {'tiles':>5} {'words':>5}  tile C/P/S   quadrant C/P/S  "
+    lines = [f"{'set':13} {'tiles':>5} {'words':>5}  tile C/P/S   quadrant C/P/S  "
              "pair C/P/L     mode 0/1/2"]
     for name, results in sets.items():
         counts = form_counts(result for _, result in results)
@@ -790,7 +811,7 @@ def summary(sets):
 
         def triple(level):
             return "/".join(str(value) for value in counts[level].values())
-        lines.append(f"{name:11} {len(results):5} {words:5}  {triple('tile'):12} "
+        lines.append(f"{name:13} {len(results):5} {words:5}  {triple('tile'):12} "
                      f"{triple('quadrant'):15} {triple('pair'):14} {triple('mode')}")
     classes, interval = scene_statistics(sets["scene"])
     shares = ", ".join(f"{key} {value}" for key, value in classes.items())

@@ -18,13 +18,16 @@ module zcmp_rate_tb;
   localparam int SET_RANDOM = 3;
   localparam int SET_RAW    = 4;
   localparam int SET_RANGES = 5;
-  localparam int SET_COUNT  = 6;
+  localparam int SET_PLANE  = 6;
+  localparam int SET_COUNT  = 7;
 
   localparam int ERROR_LIMIT   = 20;
   localparam int MIN_INTERVALS = 32;          // steady-state intervals a figure needs
   localparam int HELD_WORDS    = 32;          // words left in the block by the stall of raw_after_stall
   localparam int LONG_STALL    = 32;          // input stall that counts as a full block
   localparam int RAW_WINDOW    = 48;          // steady-state intervals of raw_after_stall
+  localparam int PLANE_PASSES  = 10;          // passes of rate_plane_q3 in plane_q3_slow_data
+  localparam int LONG_BEATS    = 68;          // beats of the long tile of status_discard
 
   // CLOCKS
   real    period_ns = 1.0;
@@ -154,7 +157,8 @@ module zcmp_rate_tb;
   } tile_t;
 
   string cases_dir = "tests/cases";
-  string set_names [SET_COUNT] = '{"rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw", "rate_ranges"};
+  string set_names [SET_COUNT] = '{"rate_split", "rate_421", "rate_worst", "rate_random", "rate_raw", "rate_ranges",
+                                      "rate_plane_q3"};
   tile_t vectors [$];
   int    set_first [SET_COUNT] = '{default: 0};
   int    set_count [SET_COUNT] = '{default: 0};
@@ -290,6 +294,7 @@ module zcmp_rate_tb;
   longint tiles_out = 0;
   longint raw_tiles = 0;
   longint data_words = 0;
+  longint dropped_tiles = 0;
   longint meta_words = 0;                     // words announced by metadata beats taken
 
   // TILE SOURCE
@@ -307,9 +312,15 @@ module zcmp_rate_tb;
   int     stall_run = 0;
   int     long_stalls = 0;
 
+  bit     source_paused = 1'b0;              // the port is driven by send_beats
+
+  // Every process draws from its own generator, so +seed seeds the source and each sink here.
   initial begin : tile_source
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed + 3));
     forever begin
       @(core_drive);
+      if (source_paused) continue;
       if (source_taken) begin
         s_axis_tile_tvalid = 1'b0;
         source_taken = 1'b0;
@@ -350,6 +361,27 @@ module zcmp_rate_tb;
   function automatic bit source_idle();
     return !source_active && source_queue.size() == 0;
   endfunction
+
+  // Beats of one tile's rows in turn, straight at the port, with tlast on the last beat alone
+  longint beat_edges [$];
+
+  task automatic send_beats(input tile_t tile, input int beats);
+    while (!source_idle() || s_axis_tile_tvalid) @(core_quiet);
+    source_paused = 1'b1;
+    beat_edges.delete();
+    for (int beat = 0; beat < beats; beat++) begin
+      @(core_drive);
+      s_axis_tile_tvalid = 1'b1;
+      s_axis_tile_tdata = tile.rows[192 * (beat % 8) +: 192];
+      s_axis_tile_tlast = beat == beats - 1;
+      do @(core_sample); while (s_axis_tile_tready !== 1'b1);
+      beat_edges.push_back(core_edge + 1);
+    end
+    @(core_drive);
+    s_axis_tile_tvalid = 1'b0;
+    s_axis_tile_tlast = 1'b0;
+    source_paused = 1'b0;
+  endtask
 
   // OUTPUT SINKS
   typedef struct {
@@ -435,6 +467,8 @@ module zcmp_rate_tb;
   endtask
 
   initial begin : data_sink
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed + 1));
     forever begin
       @(core_drive);
       m_axis_data_tready = sink_ready(data_stall);
@@ -444,6 +478,8 @@ module zcmp_rate_tb;
   end
 
   initial begin : meta_sink
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed + 2));
     forever begin
       @(core_drive);
       m_axis_meta_tready = sink_ready(meta_stall);
@@ -519,6 +555,8 @@ module zcmp_rate_tb;
     fail($sformatf("write of %08h to %03h got no response", data, address));
   endtask
 
+  longint read_edge = 0;                     // edge of the latest AR handshake
+
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
     bit address_done = 1'b0;
     data = 'x;
@@ -528,7 +566,10 @@ module zcmp_rate_tb;
     s_axil_rready = 1'b1;
     for (int cycle = 0; cycle < 200; cycle++) begin
       @(axil_sample);
-      if (s_axil_arvalid && s_axil_arready === 1'b1) address_done = 1'b1;
+      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+        address_done = 1'b1;
+        read_edge = core_edge + 1;
+      end
       if (s_axil_rvalid === 1'b1) begin
         data = s_axil_rdata;
         @(axil_drive);
@@ -551,11 +592,34 @@ module zcmp_rate_tb;
     if (value !== expected) fail($sformatf("%s: register %03h read %08h, expected %08h", what, address, value, expected));
   endtask
 
+  // arvalid rises one s_axil_aclk cycle ahead of the target edge, so with no read outstanding
+  // arready is high and the AR handshake lands on that edge.
+  task automatic read_register_at(input logic [11:0] address, input longint target, output logic [31:0] data);
+    data = 'x;
+    if (target % 2 != 1) begin
+      fail($sformatf("read of %03h planned at edge %0d, which is no s_axil_aclk edge", address, target));
+      return;
+    end
+    while (core_edge < target - 3) @(core_quiet);
+    if (core_edge != target - 3) begin
+      fail($sformatf("read of %03h planned at edge %0d, too late at edge %0d", address, target, core_edge));
+      return;
+    end
+    read_register(address, data);
+    if (read_edge != target) fail($sformatf("read of %03h: AR handshake at edge %0d, planned at %0d", address, read_edge, target));
+  endtask
+
+  task automatic expect_status_at(input longint target, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_register_at(ADDR_STATUS, target, value);
+    if (value !== expected) fail($sformatf("%s: STATUS read %08h with its AR handshake at edge %0d, expected %08h", what, value, target, expected));
+  endtask
+
   task automatic check_counters(input string label);
     expect_register(ADDR_TILES_IN, 32'(tiles_in), {label, ", TILES_IN"});
     expect_register(ADDR_TILES_OUT, 32'(tiles_out), {label, ", TILES_OUT"});
     expect_register(ADDR_RAW_TILES, 32'(raw_tiles), {label, ", RAW_TILES"});
-    expect_register(ADDR_DROPPED, 32'd0, {label, ", DROPPED_TILES"});
+    expect_register(ADDR_DROPPED, 32'(dropped_tiles), {label, ", DROPPED_TILES"});
     expect_register(ADDR_DATA_WORDS, 32'(data_words), {label, ", DATA_WORDS"});
   endtask
 
@@ -752,6 +816,134 @@ module zcmp_rate_tb;
     wait_drained("range_edges", 20000);
   endtask
 
+  // A plane step of Q3 that waits in the form stage for a data word to be taken must keep its
+  // gradients while the next tile's Q3 gradients are fetched. The data output takes a word in
+  // one cycle of five, chosen at random, and in one of eleven at 8 lanes, where a tile takes 24
+  // cycles.
+  task automatic run_plane_q3_slow_data();
+    int one_in = lanes == 8 ? 11 : 5;
+    data_stall = '{0, 100 - 100 / one_in, 1, 0};
+    queue_set(SET_PLANE, PLANE_PASSES);
+    wait_drained("plane_q3_slow_data", 400000);
+    $display("bench: %0d tiles with a plane Q3, data ready in one cycle of %0d", out_meta_edges.size(), one_in);
+    if (out_meta_edges.size() != PLANE_PASSES * set_count[SET_PLANE]) fail("tiles lost");
+  endtask
+
+  // A long tile from idle at full rate: beat 8 drops it and the beats after it are discarded up
+  // to its tlast. STATUS reads 0 while its first eight beats are held and 1 while the rest stream
+  // in, read from the fourth edge after beat 8, since the bit may trail the state by three
+  // cycles. The second round puts beat 8 in the other phase of s_axil_aclk. A tile after each
+  // long one shows that framing starts again.
+  task automatic run_status_discard();
+    int offsets [4] = '{4, 10, 24, 44};
+    for (int round = 0; round < 2; round++) begin
+      tile_t  long_tile = vectors[set_first[SET_RANDOM] + 2 * round];
+      longint planned [$];
+      string  label = $sformatf("status_discard round %0d", round);
+      string  text;
+      expect_register(ADDR_STATUS, 32'd1, {label, ", idle before the long tile"});
+      beat_edges.delete();
+      do @(core_quiet); while (core_edge % 2 != round);
+      fork
+        send_beats(long_tile, LONG_BEATS);
+        begin
+          longint target;
+          while (beat_edges.size() < 1) @(core_quiet);
+          target = beat_edges[0] + 4;
+          if (target % 2 == 0) target++;
+          planned.push_back(target);
+          expect_status_at(target, 32'd0, $sformatf("%s, beats 1 to 8 held, edge %0d after beat 1", label, target - beat_edges[0]));
+          while (beat_edges.size() < 8) @(core_quiet);
+          foreach (offsets[i]) begin
+            target = beat_edges[7] + offsets[i];
+            if (target % 2 == 0) target++;
+            planned.push_back(target);
+            expect_status_at(target, 32'd1, $sformatf("%s, beats discarded, edge %0d after beat 8", label, target - beat_edges[7]));
+          end
+        end
+      join
+      dropped_tiles++;
+      text = "";
+      foreach (planned[i]) text = {text, $sformatf(" %0d", planned[i])};
+      $display("bench: %s, beats 1, 8 and %0d at edges %0d, %0d and %0d, STATUS read at edges%s", label, LONG_BEATS,
+               beat_edges[0], beat_edges[7], beat_edges[LONG_BEATS - 1], text);
+      if (beat_edges[7] != beat_edges[0] + 7 || beat_edges[7] % 2 == round || planned[$] >= beat_edges[LONG_BEATS - 1]) begin
+        fail($sformatf("%s: the beats or reads did not fall on the planned edges", label));
+      end
+      source_queue.push_back(vectors[set_first[SET_RANDOM] + 2 * round + 1]);
+      wait_drained(label, 2000);
+      expect_register(ADDR_STATUS, 32'd1, {label, ", idle after the tile that follows"});
+    end
+  endtask
+
+  // Tile A's last transfer, its word or its metadata beat, and beat 1 of tile B share an edge S,
+  // so the block holds a tile throughout and STATUS must read 0. The AR handshake is placed on S
+  // or the first s_axil_aclk edges after it: S + 1 and S + 3 with S between two s_axil_aclk
+  // edges (S even), and S and S + 2 with S on one.
+  task automatic run_status_shared_edge();
+    int constants [$];
+    int placements [4][2] = '{'{0, 1}, '{0, 3}, '{1, 0}, '{1, 2}};  // S modulo 2, AR edge after S
+    int round = 0;
+    for (int i = 0; i < set_count[SET_RANDOM]; i++) begin
+      if (vectors[set_first[SET_RANDOM] + i].meta[15:0] == 16'h201A) constants.push_back(set_first[SET_RANDOM] + i);
+    end
+    if (constants.size() < 2) begin
+      fail("rate_random holds fewer than two constant tiles");
+      return;
+    end
+    for (int meta_last = 0; meta_last < 2; meta_last++) begin
+      foreach (placements[p]) begin
+        tile_t  tile_a = vectors[constants[round % constants.size()]];
+        tile_t  tile_b = vectors[constants[(round + 1) % constants.size()]];
+        int     data_before = out_data_edges.size();
+        int     meta_before = out_meta_edges.size();
+        int     waited = 0;
+        longint shared;
+        longint a_edge;
+        string  label = $sformatf("status_shared_edge, %s of A last, AR at S + %0d", meta_last ? "metadata beat" : "word",
+                                  placements[p][1]);
+        round++;
+
+        // A with its last transfer held
+        if (meta_last) meta_stall.hold = 1'b1;
+        else data_stall.hold = 1'b1;
+        source_queue.push_back(tile_a);
+        while (!(meta_last ? out_data_edges.size() > data_before && m_axis_meta_tvalid === 1'b1
+                           : out_meta_edges.size() > meta_before && m_axis_data_tvalid === 1'b1) && waited < 400) begin
+          @(core_quiet);
+          waited++;
+        end
+        if (waited >= 400) begin
+          fail($sformatf("%s: A's first transfer or held transfer did not come", label));
+          return;
+        end
+        repeat (8) @(core_quiet);
+        expect_register(ADDR_STATUS, 32'd0, {label, ", A held"});
+
+        // Shared edge
+        shared = core_edge + 6;
+        if (shared % 2 != placements[p][0]) shared++;
+        fork
+          begin
+            while (core_edge < shared - 2) @(core_quiet);
+            if (meta_last) meta_stall.hold = 1'b0;
+            else data_stall.hold = 1'b0;
+            source_queue.push_back(tile_b);
+          end
+          expect_status_at(shared + placements[p][1], 32'd0, label);
+        join
+        $display("bench: %s, S at edge %0d", label, shared);
+        wait_drained(label, 2000);
+        a_edge = meta_last ? out_meta_edges[meta_before] : out_data_edges[data_before];
+        if (a_edge != shared || in_first_edges[$] != shared) begin
+          fail($sformatf("%s: A's last transfer at edge %0d and B's first beat at %0d, planned together at %0d", label, a_edge,
+                         in_first_edges[$], shared));
+        end
+      end
+    end
+    $display("bench: %0d STATUS reads placed after a shared edge", round);
+  endtask
+
   // WATCHDOG
   longint watchdog_cycles = 200000;
 
@@ -783,6 +975,9 @@ module zcmp_rate_tb;
       "tags_backpressure":  sets = '{SET_RANDOM};
       "raw_after_stall":    sets = '{SET_RAW};
       "range_edges":        sets = '{SET_RANGES};
+      "plane_q3_slow_data": sets = '{SET_PLANE};
+      "status_discard":     sets = '{SET_RANDOM};
+      "status_shared_edge": sets = '{SET_RANDOM};
       default: begin
         $display("BENCH FAIL unknown or missing +test=%s", test_name);
         $finish;
@@ -820,6 +1015,9 @@ module zcmp_rate_tb;
       "tags_backpressure":  run_tags_backpressure();
       "raw_after_stall":    run_raw_after_stall();
       "range_edges":        run_range_edges();
+      "plane_q3_slow_data": run_plane_q3_slow_data();
+      "status_discard":     run_status_discard();
+      "status_shared_edge": run_status_shared_edge();
       default: ;
     endcase
 

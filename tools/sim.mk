@@ -36,18 +36,30 @@ bench-sim: | $(SIM_BUILD)
 
 # RATE TESTBENCH
 # The rate cases of tb/zcmp_rate_tb.sv at the build's lane count, each held to max(8, 192/LANES)
-# cycles a tile, and the gradient limits in every lane group, which are checked for content only.
+# cycles a tile, the gradient limits in every lane group, which are checked for content only,
+# plane quadrants under a slow data output, and STATUS.idle around dropped and adjacent tiles.
 RATE_RUNS := +test=split_533 +test=stream_421 +test=worst_back_to_back +test=tags_backpressure +test=raw_after_stall \
-             +test=range_edges
-.PHONY: rate-bench
-rate-bench: | $(SIM_BUILD)
-	@failed=""; for run in $(RATE_RUNS); do \
-	  log=$(SIM_BUILD)/rate_$(LANES)_$${run#+test=}.log; \
-	  poppy sim --threads $(SIM_THREADS) --top zcmp_rate_tb $(LANE_DEFINE) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_rate_tb.sv $$run +period_ns=1 > $$log 2>&1; \
-	  if tail -1 $$log | grep -q '^BENCH PASS'; then echo "$(LANES) lanes, $$run: BENCH PASS $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
-	  else echo "$(LANES) lanes, $$run: failed"; tail -3 $$log; failed="$$failed $$run"; fi; \
+             +test=range_edges +test=plane_q3_slow_data +test=status_discard +test=status_shared_edge
+
+# $(1) lane count, $(2) runs
+define rate_bench_runs
+	@failed=""; for run in $(2); do \
+	  log=$(SIM_BUILD)/rate_$(1)_$${run#+test=}.log; \
+	  poppy sim --threads $(SIM_THREADS) --top zcmp_rate_tb +define+ZCMP_LANES=$(1) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_SOURCES) tb/zcmp_rate_tb.sv $$run +period_ns=1 > $$log 2>&1; \
+	  if tail -1 $$log | grep -q '^BENCH PASS'; then echo "$(1) lanes, $$run: BENCH PASS $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else echo "$(1) lanes, $$run: failed"; tail -3 $$log; failed="$$failed $$run"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "RATE BENCH FAILED:$$failed"; exit 1; fi; echo "RATE BENCH PASSED at $(LANES) lanes"
+	if [ -n "$$failed" ]; then echo "RATE BENCH FAILED:$$failed"; exit 1; fi; echo "RATE BENCH PASSED at $(1) lanes"
+endef
+
+.PHONY: rate-bench rate-bench-lanes8
+rate-bench: | $(SIM_BUILD)
+	$(call rate_bench_runs,$(LANES),$(RATE_RUNS))
+
+# Rate runs at 8 lanes that need no 8-lane synthesis, short enough for the landing.
+RATE_RUNS_LANES8 := +test=plane_q3_slow_data
+rate-bench-lanes8: | $(SIM_BUILD)
+	$(call rate_bench_runs,8,$(RATE_RUNS_LANES8))
 
 # THE 8-LANE CONFIGURATION
 # LANES = 8 is legal but gets no layout: it must synthesize and pass short runs of the testbench
@@ -56,7 +68,7 @@ rate-bench: | $(SIM_BUILD)
 # tile's decision comes in cycle 11 at 8 lanes.
 LANES8_DIR  := build/lanes8
 LANES8_RUNS := +test=directed +test=random +test=backpressure +test=framing +test=registers
-LANES8_RATE_RUNS := +test=split_533 +test=worst_back_to_back
+LANES8_RATE_RUNS := +test=split_533 +test=worst_back_to_back +test=plane_q3_slow_data
 .PHONY: lanes8-check lanes8-synth
 lanes8-check: lanes8-synth
 	@mkdir -p $(LANES8_DIR)
