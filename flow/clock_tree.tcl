@@ -17,7 +17,12 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $port_buffer_skip} continue
   set loads [$net getITerms]
   if {![llength $loads]} continue
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  # A buffer that an earlier repair put there serves as the port's own, and is kept as one.
+  set load [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$load getMaster] getName]]} {
+    lappend port_buffers [$load getName]
+    continue
+  }
   lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer]
 }
 # Setup repair would take the buffers out again where it gains.

@@ -199,61 +199,21 @@ foreach row [$block getRows] {
 puts "$removed untapped row pieces removed"
 
 # PINS
-# The 16-lane pins keep the places of release 1.1, to which the parent has routed. place_pins, run
-# on a changed netlist, moved 573 of them by a track or more. The 32-lane pins are placed by side,
-# clear of the keep-out's two die edges, and must then stand where the derivative's committed pin
-# plan has them, so that a changed netlist cannot move them unnoticed.
-if {$grade eq "zcmp32"} {
-  set edge_names {west left east right south bottom north top}
-  foreach {side patterns} $pin_sides {
-    set names {}
-    foreach bterm [$block getBTerms] {
-      foreach pattern $patterns {
-        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
-      }
-    }
-    if {![llength $names]} { fail "no port matches the $side side's $patterns" }
-    set_io_pin_constraint -region [dict get $edge_names $side]:* -pin_names $names
-  }
-  set die [$block getDieArea]
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude right:[format %.3f [dbu $keepout_y1]]-[format %.3f [dbu [$die yMax]]] \
-    -exclude top:[format %.3f [dbu $keepout_x1]]-[format %.3f [dbu [$die xMax]]]
-  set stream [open [file join [file dirname [info script]] pin_plan_zcmp32.txt]]
-  set moved {}
-  set planned 0
-  while {[gets $stream line] >= 0} {
-    if {[string match #* $line]} continue
-    lassign $line name layer x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { fail "the pin plan names $name, which is no port" }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $layer $x1 $y1 $x2 $y2]} {
-      lappend moved $name
-    }
-    incr planned
-  }
-  close $stream
-  set ports 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
-  }
-  if {$planned != $ports} { fail "the pin plan holds $planned pins for $ports ports" }
-  if {[llength $moved]} { fail "[llength $moved] pins left the pin plan: [lrange $moved 0 9]" }
-  puts "$planned pins stand where flow/pin_plan_zcmp32.txt has them"
-} else {
-  set stream [open [file join [file dirname [info script]] pin_plan.txt]]
-  while {[gets $stream line] >= 0} {
-    if {[string match #* $line]} continue
-    lassign $line name layer x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { fail "the pin plan names $name, which is no port" }
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
-    $pin setPlacementStatus PLACED
-  }
-  close $stream
+# Every pin keeps the place of its committed plan, to which the parent has routed: that of
+# release 1.1 at 16 lanes and of release 1.4 at 32. place_pins, run on a changed netlist, moved
+# 573 of the 16-lane pins by a track or more, and 534 of the 32-lane ones.
+set pin_plan [expr {$grade eq "zcmp32" ? "pin_plan_zcmp32.txt" : "pin_plan.txt"}]
+set stream [open [file join [file dirname [info script]] $pin_plan]]
+while {[gets $stream line] >= 0} {
+  if {[string match #* $line]} continue
+  lassign $line name layer x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { fail "the pin plan names $name, which is no port" }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  $pin setPlacementStatus PLACED
 }
+close $stream
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -18,13 +18,15 @@ gds = "$grade_build/zcmp.gds"
 # The cases that hold every tile to the ingest rate at 32 lanes: fully split tiles with a last
 # step across a word, a stream of 421-bit tiles, back-to-back worst-case tiles, every tag live
 # under output backpressure, and raw tiles after an output stall. range_edges puts the gradient
-# limits of the record capture in every lane group and is checked for content only.
+# limits of the record capture in every lane group and is checked for content only. The last
+# three send plane quadrants under a slow data output and read STATUS.idle around a discarded
+# tail and around two tiles that meet on one edge.
 [[extra_bench]]
 top = "zcmp_rate_tb"
 files = ["tb/zcmp_rate_tb.sv"]
 defines = ["ZCMP_LANES=32"]
 plusargs = ["+test=split_533", "+test=stream_421", "+test=worst_back_to_back", "+test=tags_backpressure", "+test=raw_after_stall",
-            "+test=range_edges"]
+            "+test=range_edges", "+test=plane_q3_slow_data", "+test=status_discard", "+test=status_shared_edge"]
 
 # OUTLINE
 # Fixed at RTL freeze from the first routed area: a core of 196.02 x 130.68 um with 2.16 um to
