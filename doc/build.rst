@@ -25,15 +25,30 @@ The landing test is ``bash .ci/run``. It runs the model's tests, ``signoff
 run signoff/zcmp.toml --only lock,design,bench,mutants,coverage``, the flow
 through detailed placement with an equivalence proof of its netlist,
 ``signoff run --early`` on the placed DEF, the floorplan rules check, the
-four-state reset check, the rate testbench at 16 lanes, the gate-activity
+four-state reset check, the rate testbench at 16 lanes and its plane-leaf
+run at 8 lanes, the gate-activity
 check with its two mutants, the register gate check on the RTL and on the
 enable of release 1.0, the counter-clear proofs, the range-check proofs, the
 packer gate check with its mutants at 16 and 32 lanes, the issue gate proof
 and the output gate proof (without its cover and bad copy, which take 13
 and 22 minutes). For the 1.1 GHz grade it runs the flow through detailed
 placement with its equivalence proof, ``signoff run
-signoff/zcmp_fast.toml --early`` and the floorplan rules check. It prints
-``N passed, N failed``.
+signoff/zcmp_fast.toml --early`` and the floorplan rules check. For zcmp32
+it runs ``signoff run signoff/zcmp32.toml --only lock,design,bench``, the
+flow through detailed placement with its equivalence proof, ``signoff run
+signoff/zcmp32.toml --early`` on the placed DEF and the floorplan rules
+check. It prints ``N passed, N failed``.
+
+The four zcmp32 steps run in the background beside the others, on 4 of the
+machine's 15 cores (``ZCMP_THREADS=4`` and ``signoff run -j 4``), and the
+other sign-off runs take the remaining 11. Synthesis and the equivalence
+proofs keep their fixed 8 threads, which they hold for about a minute. Each
+background step writes its log and result to ``build/ci/``, and the results
+are counted after the other steps, where a step that failed or left no
+result counts as failed. The 32-lane mutants and coverage are left out,
+because the mutants alone take about as long as the other four zcmp32 steps
+together. They run in the derivative's whole sign-off (``make
+signoff-zcmp32``).
 
 Targets
 -------
@@ -101,7 +116,9 @@ Targets
    * - ``make ir-positions``
      - the drop at 16 positions of the parent's bump arrays, with the grade's sign-off configuration
    * - ``make rate-bench``
-     - the six runs of the rate testbench at the build's lane count
+     - the nine runs of the rate testbench at the build's lane count
+   * - ``make rate-bench-lanes8``
+     - the rate testbench's plane-leaf run under a slow data output at 8 lanes, without synthesis
    * - ``make lanes8-check``
      - synthesis at 8 lanes and short runs of both benches there
    * - ``make signoff-zcmp32``, ``make views-zcmp32``
@@ -119,7 +136,7 @@ Targets
    * - ``make view-corners-bad``
      - a view set whose FF Liberty is the SS one, which the corner order that ``read-views`` holds must fail
    * - ``make lanes16-equiv``, ``make lanes16-equiv-mutants``
-     - the proof that the 16-lane RTL equals release 1.3's, and three altered copies that must fail it
+     - the proof that the 16-lane RTL equals release 1.5's, and three altered copies that must fail it
 
 Folders
 -------

@@ -16,7 +16,7 @@ define equiv_job
 	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
 	cp $(2) $(EQUIV_DIR)/$(1)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
-	$(SYNTH_REF) $(3) -o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/$(1)/ref.log 2>&1
+	$(SYNTH_REF) -D ZCMP_LANES=$(LANES) $(3) -o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/$(1)/ref.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
