@@ -200,12 +200,10 @@ Hand-off views
 The views come from each grade's routed layout (``12_eco``). ``make views``
 writes those of the 1.0 GHz grade into ``build/views/`` and ``make
 views-fast`` those of the 1.1 GHz grade into ``build/fast/views/``, with the
-same files (Speed grades below). The 1.0 GHz grade of release 1.3 is the
-layout of release 1.2, rebuilt unchanged. Every layer of 1.2 is new
-against release 1.1: the register gate change is built in, the scan chains
-are in a new order and the clock tree is new, so a parent coming from 1.1
+same files (Speed grades below). Release 1.5 builds both grades afresh
+from the mended RTL, so every layer is new against release 1.3 and a parent
 takes every view afresh. The outline, pins, pin order and grid are those of
-1.1 in both grades.
+release 1.1 in both grades.
 ``make check-handoff-sdc`` times the routed netlist with its SPEF at
 SS, TT and FF, once with the block's own constraints and once with the
 hand-off SDC of each mode, and fails unless every worst slack and every port's
@@ -295,12 +293,11 @@ cell on the clock port is counted into every arc. ``make read-views`` fails
 unless every delay arc of each mode falls from SS to TT to FF, and ``make
 view-corners-bad`` shows it failing on a set whose FF view is the SS one.
 
-The views time only the block's pins. Hold is closed with little margin at
-FF. The worst hold slack is +4.4 ps in the 1.0 GHz grade (at ``scan_in[2]``),
-+4.1 ps in the 1.1 GHz grade (at ``m_axis_data_tready``) and +8.0 ps in
-``zcmp32``, and the worst between the block's own registers is +7.5 ps in
-the 1.0 GHz grade (runs signoff-13, signoff-fast-2 and zcmp32-signoff-2).
-Each figure is after the 8 ps of hold uncertainty that the constraints put
+The views time only the block's pins. Hold is closed with little margin.
+The worst hold slack is +7.9 ps in the 1.0 GHz grade and +7.6 ps in the
+1.1 GHz grade, both at FF, and +2.9 ps in ``zcmp32``, at TT on the input
+``m_axis_data_tready`` (runs signoff-16, signoff-fast-5 and
+zcmp32-signoff-6). Each figure is after the 8 ps of hold uncertainty that the constraints put
 on every path. The margin was found with the block's own driver at ``clk``,
 and the views do not carry the parent's clock slew into the block, so the
 parent should also time the block flat, from ``zcmp.v`` and the SPEF of

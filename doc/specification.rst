@@ -260,11 +260,12 @@ Regions in each record memory    4 of 32      4 of 32      8 of 16
 ID register                      0x5A43_0008  0x5A43_0010  0x5A43_0020
 ===============================  ===========  ===========  ===========
 
-``zcmp`` is built at 16 lanes from ``design.json`` in both speed grades, and
-at 16 lanes the RTL is release 1.3's. It must prove equal to release 1.3's
-RTL by equivalence, and both 16-lane grades must rebuild to the same DEF.
-Logic that only another lane count needs is therefore placed in generate
-branches or behind constant conditions that fold away at 16.
+``zcmp`` is built at 16 lanes from ``design.json`` in both speed grades.
+At 16 lanes the RTL is that of release 1.5, and a later change for another
+lane count must prove equal to it by equivalence and rebuild both 16-lane
+grades to the same DEF. Logic that only another lane count needs is
+therefore placed in generate branches or behind constant conditions that
+fold away at 16.
 
 Eight lanes is a legal configuration. It must elaborate, synthesize and pass
 short testbench runs, with a goal of 24 cycles a tile (192 / ``LANES``), and
@@ -504,8 +505,11 @@ memory then holds 8 regions of 16 records, enough for the 5 node records and
   SE. A record holds GX at [23:0], GY at [47:24] and the plane-available bit
   at [48], with [63:49] zero. At 8 and 16 lanes the issue stage reads each
   record once per tile and has priority over the packer, which reads the
-  gradients of plane leaves. At 32 lanes the issue stage captures the
-  records as they are written and only the packer reads them.
+  gradients of plane leaves into four slots ahead of their steps. The
+  packer fetches nothing into a slot while a plane step that reads it waits
+  to be formed, which under a stalled data output can be the last tile's.
+  At 32 lanes the issue stage captures the records as they are written and
+  only the packer reads them, with each plane step.
 - Leaf records: one record per issued group. Lane l's residual is at
   [2l+1:2l], so a record holds 2 x ``LANES`` bits (16, 32 or 64). The node
   flags are not stored, because the forms travel to the packer with the tile

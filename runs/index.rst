@@ -631,3 +631,75 @@ the figure.
      - -
      - 0
      - 42,603 cells, 51.8%
+   * - `zcmp32-rebuild-1 <release_1_5.rst>`_
+     - 21c3994
+     - make signoff-zcmp32 from a fresh clone of the mended RTL: stopped at the floorplan, 534 pins placed off flow/pin_plan_zcmp32.txt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51,699 synthesized cells
+   * - `zcmp32-rebuild-2 <release_1_5.rst>`_
+     - 21c3994 and the pins read from their plan
+     - make GRADE=zcmp32 eco: every SRAM lead met at the tree stage; the routed stage stopped on scan_in[6], whose port buffer setup repair had turned into an inverter pair
+     - +23.7 (router)
+     - 0
+     - +5.1 (router)
+     - 0
+     - -
+     - -
+   * - `signoff-16 <release_1_5.rst>`_
+     - 0390c5c
+     - make signoff SIGNOFF_ARGS=--record from a fresh clone (1.0 GHz grade): SIGNOFF PASS, 28 passed, figures recorded, every own check passes, DEF 3a2f96a0
+     - +27.8
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 41,408 cells, 51.5%
+   * - `release-1.5-base <release_1_5.rst>`_
+     - 0390c5c
+     - signoff run signoff/zcmp.toml --release in the clone of signoff-16, on its layout and record: SIGNOFF PASS, 29 passed, record compared (21 of 21)
+     - +27.8
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 41,408 cells, 51.5%
+   * - `signoff-fast-5 <release_1_5.rst>`_
+     - 0390c5c
+     - make signoff-fast SIGNOFF_ARGS=--record from a fresh clone (1.1 GHz grade, after the 1.0 GHz grade's layout): SIGNOFF PASS, 29 passed, figures recorded, every own check passes, DEF 60699197
+     - +40.1
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 42,527 cells, 51.7%
+   * - `zcmp32-signoff-6 <release_1_5.rst>`_
+     - 0390c5c
+     - make signoff-zcmp32 SIGNOFF_ARGS=--record from a fresh clone: SIGNOFF PASS, 28 passed, figures recorded, every own check passes, DEF 271f6876
+     - +29.0
+     - 0
+     - +2.9 (TT)
+     - -
+     - 0
+     - 59,868 cells, 51.8%
+   * - `release-1.5-fast <release_1_5.rst>`_
+     - 0390c5c
+     - signoff run signoff/zcmp_fast.toml --release in the clone of signoff-fast-5, on its layout and record: SIGNOFF PASS, 30 passed, record compared (21 of 21)
+     - +40.1
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 42,527 cells, 51.7%
+   * - `release-1.5-zcmp32 <release_1_5.rst>`_
+     - 0390c5c
+     - signoff run signoff/zcmp32.toml --release in the clone of zcmp32-signoff-6, on its layout and record: SIGNOFF PASS, 29 passed, record compared (21 of 21)
+     - +29.0
+     - 0
+     - +2.9 (TT)
+     - -
+     - 0
+     - 59,868 cells, 51.8%
