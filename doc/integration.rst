@@ -159,9 +159,10 @@ and the block needs only these from it:
 Each rail's drop depends only on its own pads, so we ran the analysis with
 each array at every offset across one pitch in 12.5 um steps (run records,
 IR drop at every bump position). Every M9 strap of a rail that lies under
-one of its pads is fed along the pad's 16 um. The worst case was 1.48% on
-VDD, with its pads centred at (37.5 + 50i, 25 + 50j) um from the die's lower
-left corner, and 1.61% on VSS, with its pads at (37.5 + 50i, 37.5 + 50j) um.
+one of its pads is fed along the pad's 16 um. The worst case in the 1.0 GHz
+grade was 1.47% on VDD, with its pads centred at (37.5 + 50i, 25 + 50j) um
+from the die's lower left corner, and 1.61% on VSS, with its pads at
+(37.5 + 50i, 37.5 + 50j) um (run ir-positions-4).
 In both the west staging column lies 31 um from the nearest pad of its rail.
 The sign-off's own drop check is fed at these two worst positions.
 
@@ -419,8 +420,8 @@ What rests on estimates
 - Every figure that touches an SRAM (its timing arcs, the block's power and
   the drop) rests on the SRAMs' typical-only views.
 - The figures of both the 16-lane block and ``zcmp32`` are their
-  sign-off's. The drop of ``zcmp32`` is 1.68% on VDD and 1.86% on VSS at
-  the worst of the 16 bump positions (ZCMP release 1.4 run record), with
+  sign-off's. The drop of ``zcmp32`` is 1.67% on VDD and 1.86% on VSS at
+  the worst of the 16 bump positions (run ir-positions-zcmp32-2), with
   the same bump pitch and pads as the 16-lane block.
 
 The README states whether the layout of these views has signed off, with its

@@ -703,3 +703,39 @@ the figure.
      - -
      - 0
      - 59,868 cells, 51.8%
+   * - `ir-positions-4 <ir_positions.rst>`_
+     - 0390c5c
+     - make ir-positions IR_JOBS=2 IR_CORES=3 in the clone of signoff-16 (1.0 GHz grade): all 16 positions pass, worst 1.47% VDD and 1.61% VSS at the committed feed points
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ir-positions-fast-2 <ir_positions.rst>`_
+     - 0390c5c
+     - make GRADE=fast ir-positions in the clone of signoff-fast-5: all 16 positions pass, worst 1.58% VDD and 1.72% VSS at the committed feed points
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ir-positions-zcmp32-2 <ir_positions.rst>`_
+     - 0390c5c
+     - make GRADE=zcmp32 ir-positions in the clone of zcmp32-signoff-6: all 16 positions pass, worst 1.67% VDD and 1.86% VSS, both at the second staging register file; our drop check reads 0.14 and 0.20 point lower
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ci-zcmp32 <release_1_5.rst>`_
+     - e45a2dd
+     - bash .ci/run on a clean clone with an empty HOME, with the derivative's function, flow, --early and floorplan steps: 18 passed, 0 failed in 14 min, beside three drop sweeps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

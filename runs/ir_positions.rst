@@ -195,3 +195,68 @@ worst one. The derivative keeps the 16-lane block's rule that a rail is
 worst when its pad column stands at x = 37.5 um, 31 um from the staging
 column. The figures rest on the SRAMs' typical-only views and are
 estimates.
+
+
+Release 1.5
+-----------
+
+The mended RTL gives new layouts, so the sweep ran again on all three: run
+ir-positions-4 on the 1.0 GHz grade (DEF md5 3a2f96a0), ir-positions-fast-2
+on the 1.1 GHz grade (60699197) and ir-positions-zcmp32-2 on ``zcmp32``
+(271f6876), each in the clone of its sign-off with ``IR_JOBS=2
+IR_CORES=3``. Every case passed. The 16-lane grades:
+
+===============  ===============  ===========  ===========  ===========  ===========
+VSS origin (um)  VDD origin (um)  1.0 GHz VDD  1.0 GHz VSS  1.1 GHz VDD  1.1 GHz VSS
+===============  ===============  ===========  ===========  ===========  ===========
+0, 0             25, 25           1.17%        1.12%        1.25%        1.19%
+12.5, 0          37.5, 25         1.47%        1.07%        1.58%        1.14%
+25, 0            50, 25           1.15%        1.30%        1.21%        1.38%
+37.5, 0          62.5, 25         1.11%        1.58%        1.17%        1.68%
+0, 12.5          25, 37.5         1.12%        1.01%        1.19%        1.07%
+12.5, 12.5       37.5, 37.5       1.43%        0.99%        1.53%        1.05%
+25, 12.5         50, 37.5         1.08%        1.24%        1.14%        1.32%
+37.5, 12.5       62.5, 37.5       1.05%        1.54%        1.11%        1.65%
+0, 25            25, 50           1.09%        1.00%        1.16%        1.07%
+12.5, 25         37.5, 50         1.40%        1.01%        1.50%        1.06%
+25, 25           50, 50           1.00%        1.24%        1.05%        1.33%
+37.5, 25         62.5, 50         0.96%        1.54%        1.02%        1.65%
+0, 37.5          25, 62.5         1.16%        1.09%        1.25%        1.15%
+12.5, 37.5       37.5, 62.5       1.45%        1.05%        1.55%        1.12%
+25, 37.5         50, 62.5         1.09%        1.32%        1.15%        1.40%
+37.5, 37.5       62.5, 62.5       1.06%        1.61%        1.12%        1.72%
+===============  ===============  ===========  ===========  ===========  ===========
+
+The worst cases are again the committed feed points: 1.47% VDD and 1.61%
+VSS at 1.0 GHz, 1.58% VDD and 1.72% VSS at 1.1 GHz, within 0.01 point of
+release 1.3's at every position.
+
+``zcmp32``, with the own check's figures from run zcmp32-signoff-6 (``make
+GRADE=zcmp32 drop-check`` on the same layout) beside them:
+
+===============  ===============  ============  ============  ============  ============
+VSS origin (um)  VDD origin (um)  Sign-off VDD  Sign-off VSS  Own VDD       Own VSS
+===============  ===============  ============  ============  ============  ============
+0, 0             25, 25           1.36%         1.24%         1.26%         1.20%
+12.5, 0          37.5, 25         1.67%         1.20%         1.51%         1.16%
+25, 0            50, 25           1.22%         1.51%         1.16%         1.37%
+37.5, 0          62.5, 25         1.15%         1.86%         1.10%         1.66%
+0, 12.5          25, 37.5         1.32%         1.20%         1.24%         1.15%
+12.5, 12.5       37.5, 37.5       1.67%         1.18%         1.53%         1.12%
+25, 12.5         50, 37.5         1.11%         1.47%         1.11%         1.34%
+37.5, 12.5       62.5, 37.5       1.05%         1.81%         1.06%         1.63%
+0, 25            25, 50           1.30%         1.16%         1.19%         1.14%
+12.5, 25         37.5, 50         1.65%         1.15%         1.50%         1.11%
+25, 25           50, 50           1.07%         1.47%         1.07%         1.34%
+37.5, 25         62.5, 50         1.02%         1.80%         1.00%         1.63%
+0, 37.5          25, 62.5         1.35%         1.23%         1.24%         1.20%
+12.5, 37.5       37.5, 62.5       1.67%         1.20%         1.50%         1.17%
+25, 37.5         50, 62.5         1.18%         1.50%         1.13%         1.38%
+37.5, 37.5       62.5, 62.5       1.12%         1.85%         1.07%         1.66%
+===============  ===============  ============  ============  ============  ============
+
+The worst cases are 1.67% on VDD, with its pads at (37.5, 62.5), and 1.86%
+on VSS, with its pads at (37.5, 0), both at the second staging register
+file (``g_third[1]``). The committed feed points read 1.67% and 1.85%. The
+own check reads 1.53% and 1.66% at its worst, 0.14 and 0.20 point lower.
+The figures rest on the SRAMs' typical-only views and are estimates.

@@ -152,14 +152,31 @@ The six survivors of the 32-lane draw are those of release 1.4. The draw
 numbers the step gate mutant 110 now, against 109 before, since the packer
 has more lines. The project's lockstep and probe checks keep the label 109.
 
+Landing test
+------------
+
+The landing test now checks ``zcmp32`` as the 16-lane block is checked:
+its function sign-off (lock, design and bench), the flow through detailed
+placement with the equivalence proof, ``--early`` on the placed DEF and the
+floorplan check, in a background job on 4 cores. This found that the flow's
+equivalence reference was built at 16 lanes for every grade, so the proof
+of a 32-lane netlist could not finish (INCONCLUSIVE on a macro with no
+partner). The reference now takes the build's lane count. A clean clone of
+e45a2dd passed 18 of 18 steps in 14 minutes while the three drop sweeps ran
+(run ci-zcmp32). With the 32-lane mutants and coverage added, the landing
+took 20 minutes, so they stay in ``make signoff-zcmp32``.
+
 Open and unchecked
 ------------------
 
 - The hold margin of ``zcmp32`` at TT (+2.9 ps) was found by sign-off only.
   No repair at TT was tried.
-- The drop at all 16 bump positions was measured again only where the
-  section below says so. The sign-off's own drop runs at the committed feed
-  points, the worst positions of the earlier sweeps.
+- The drop at all 16 bump positions was measured again on all three
+  layouts (runs ir-positions-4, ir-positions-fast-2 and
+  ir-positions-zcmp32-2, ZCMP run record IR drop at every bump position).
+  Every case passed, and the worst stayed within 0.01 point of the earlier
+  sweeps. In ``zcmp32`` the committed VSS feed points read 1.85% against
+  1.86% at the worst position.
 - The rate figures that the ZCMP specification gives for split tiles whose
   Q3 is a leaf and for one-leaf tiles sent raw were not measured again on
   the mended RTL. The mend holds back a fetch only while the data output
