@@ -34,8 +34,8 @@ and the output gate proof (without its cover and bad copy, which take 13
 and 22 minutes). For the 1.1 GHz grade it runs the flow through detailed
 placement with its equivalence proof, ``signoff run
 signoff/zcmp_fast.toml --early`` and the floorplan rules check. For zcmp32
-it runs ``signoff run signoff/zcmp32.toml --only lock,design,bench``, the
-flow through detailed placement with its equivalence proof, ``signoff run
+it runs ``signoff run signoff/zcmp32.toml --only
+lock,design,bench,mutants,coverage``, the flow through detailed placement with its equivalence proof, ``signoff run
 signoff/zcmp32.toml --early`` on the placed DEF and the floorplan rules
 check. It prints ``N passed, N failed``.
 
@@ -45,10 +45,7 @@ other sign-off runs take the remaining 11. Synthesis and the equivalence
 proofs keep their fixed 8 threads, which they hold for about a minute. Each
 background step writes its log and result to ``build/ci/``, and the results
 are counted after the other steps, where a step that failed or left no
-result counts as failed. The 32-lane mutants and coverage are left out,
-because the mutants alone take about as long as the other four zcmp32 steps
-together. They run in the derivative's whole sign-off (``make
-signoff-zcmp32``).
+result counts as failed.
 
 Targets
 -------

@@ -174,7 +174,8 @@ The project needs the sign-off command `signoff` and the installed tools.
 The tools that run each step, their versions and their options are in
 `tools/README.rst`. The landing test is `bash .ci/run`, and it prints
 `N passed, N failed`. It checks all three layouts through placement,
-`zcmp32` included, and leaves the layouts' routing and whole sign-off to
+and runs the mutants and coverage of both lane counts, `zcmp32` included. It
+leaves the layouts' routing and whole sign-off to
 `make signoff`, `make signoff-fast` and `make signoff-zcmp32`. `make`
 rebuilds every result into `build/`, and `GRADE=fast` or `GRADE=zcmp32`
 selects the other layouts. The make targets, the landing test's steps and
