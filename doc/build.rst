@@ -35,9 +35,10 @@ and 22 minutes). For the 1.1 GHz grade it runs the flow through detailed
 placement with its equivalence proof, ``signoff run
 signoff/zcmp_fast.toml --early`` and the floorplan rules check. For zcmp32
 it runs ``signoff run signoff/zcmp32.toml --only
-lock,design,bench,mutants,coverage``, the flow through detailed placement with its equivalence proof, ``signoff run
-signoff/zcmp32.toml --early`` on the placed DEF and the floorplan rules
-check. It prints ``N passed, N failed``.
+lock,design,bench,mutants,coverage``, the flow through detailed placement
+with its equivalence proof, ``signoff run signoff/zcmp32.toml --early`` on
+the placed DEF and the floorplan rules check. It prints ``N passed, N
+failed``.
 
 The four zcmp32 steps run in the background beside the others, on 4 of the
 machine's 15 cores (``ZCMP_THREADS=4`` and ``signoff run -j 4``), and the

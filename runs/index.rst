@@ -739,3 +739,12 @@ the figure.
      - -
      - -
      - -
+   * - `ci-zcmp32-mutants <ci_zcmp32_mutants.rst>`_
+     - 1285e74
+     - bash .ci/run on a clean clone with an empty HOME, with the derivative's mutants and coverage added to its function step: 18 passed, 0 failed in 10 min 24 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
