@@ -36,3 +36,29 @@ Both landings ran on a clean clone with an empty HOME and nothing else on
 the machine. The foreground figure is the sum of the steps' logged times. The 32-lane mutant
 check passes with the six survivors that the README lists, as in the whole
 sign-off.
+
+A bench that did not start
+--------------------------
+
+The next landing, on a clean clone of e8a666c (run ci-zcmp32-mutants-2),
+failed in the 16-lane function step. Sign-off could not start the first
+test of its own unmutated bench::
+
+   ERROR mutants      0 of 1 items passed, 26 s
+           error run: the bench did not start: prlimit: failed to execute
+           .../build/signoff-function/mutants/bench0/test=directed.sh: Text file busy
+   17 passed, 1 failed
+
+The script is written and started by ``signoff`` itself, so this is a fault
+of the command (signoff 1.6d), not of the bench. Nothing of ours writes
+that folder. A second clone of the same commit passed 18 of 18 (run
+ci-zcmp32-mutants-3), and the error had not been seen in any earlier
+landing or sign-off. In the failed landing the 16-lane and 32-lane benches
+were being built and started at the same moment, on all 15 cores.
+
+The derivative's function step now runs last in the background job, after
+its flow, ``--early`` and floorplan steps. Its benches then start about 270 s
+in, after the 16-lane function step has ended, and the 16-lane benches start
+beside the derivative's synthesis as they did before. The job's total time
+is unchanged. No check was changed. The fault can still strike any sign-off
+run, and a landing that it stops must be run again.
