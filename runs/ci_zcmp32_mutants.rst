@@ -60,5 +60,7 @@ The derivative's function step now runs last in the background job, after
 its flow, ``--early`` and floorplan steps. Its benches then start about 270 s
 in, after the 16-lane function step has ended, and the 16-lane benches start
 beside the derivative's synthesis as they did before. The job's total time
-is unchanged. No check was changed. The fault can still strike any sign-off
-run, and a landing that it stops must be run again.
+is unchanged. No check was changed. A clean clone of d42324a then passed
+18 of 18 in 11 min 43 s (run ci-zcmp32-mutants-4), with the derivative's
+function step last (354 s). The fault can still strike any sign-off run,
+and a landing that it stops must be run again.

@@ -748,3 +748,30 @@ the figure.
      - -
      - -
      - -
+   * - `ci-zcmp32-mutants-2 <ci_zcmp32_mutants.rst>`_
+     - e8a666c
+     - bash .ci/run on a clean clone: 17 passed, 1 failed; the 16-lane mutants check could not start its first bench test (signoff 1.6d: Text file busy)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ci-zcmp32-mutants-3 <ci_zcmp32_mutants.rst>`_
+     - e8a666c
+     - bash .ci/run on a second clean clone of the same commit: 18 passed, 0 failed in 10 min 33 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `ci-zcmp32-mutants-4 <ci_zcmp32_mutants.rst>`_
+     - d42324a
+     - bash .ci/run on a clean clone, with the derivative's function step last in the background job: 18 passed, 0 failed in 11 min 43 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
