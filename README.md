@@ -35,7 +35,9 @@ signoff-fast`) and zcmp32-signoff-6 (`make signoff-zcmp32`), each with
 `SIGNOFF_ARGS=--record`. `signoff run --release` then passed on each
 layout in the same clones (release-1.5-base, release-1.5-fast and
 release-1.5-zcmp32). The layouts rebuild byte for byte (DEF md5 3a2f96a0,
-60699197 and 271f6876).
+60699197 and 271f6876). Later commits change the landing test, the
+reference of its equivalence proofs and the documents, and none of the
+layouts' inputs.
 
 Slacks, power and drop that touch the SRAM macros rest on their
 typical-only views and are estimates.
@@ -167,6 +169,10 @@ proof (`make lanes16-equiv`) now holds later commits to the RTL of commit
 - Our own drop check reads up to 0.2 point under the sign-off's drop.
 - Every figure that touches an SRAM (its timing arcs, power and drop) rests
   on the SRAMs' typical-only views and is an estimate.
+- `signoff` 1.6d once failed to start a test of its own mutant bench
+  ("Text file busy") in a landing, and the same commit passed when landed
+  again. It is a fault of the command, so such a landing must be run again
+  (`runs/ci_zcmp32_mutants.rst`).
 
 ## Building and releases
 
